@@ -1,0 +1,34 @@
+{
+  "top": "havre_esp",
+  "files": [
+    "rtl/esp_sram_1p256x32.sv",
+    "rtl/esp_sram_1p256x64.sv",
+    "rtl/esp_sram_2p256x32.sv",
+    "rtl/esp_clock_gate.sv",
+    "rtl/esp_reset_sync.sv",
+    "rtl/havre_esp.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 7.27, "target_ns": 7.27}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "havre_esp_tb",
+    "files": ["tb/havre_esp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=hazard", "+test=reset", "+test=backpressure", "+test=errors", "+test=memtest", "+test=flush"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/havre_esp.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/havre_esp_func.sdc"]},
+  "goal": {"figure": "bench_echo_cycles", "claimed": 264},
+  "lineage": {"kind": "own", "documents": []}
+}

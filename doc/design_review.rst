@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the Havre-ESP requirements before the RTL was
+written, and again when the specification was settled. Each row gives a
+case that fails on the unfixed plan, its severity, the fix that the
+specification now holds, and the bench run, assertion or flow run that
+covers it. Bench runs are selected with ``+test=NAME``.
+
+======= ======================================== ======== ============================================ ==============================
+Finding Failing case                             Severity Fix                                          Covered by
+======= ======================================== ======== ============================================ ==============================
+R1      Two beams alternating at N+8 cycles:     serious  Each pulse carries a tag, and its slice      run ``workload``: beams
+        header k+1 reads its slice entry before           entry waits in a queue until the pulse's     alternate, tables differ by
+        pulse k's first bin leaves the FFT, so            first bin makes it active.                   beam and azimuth step
+        every pulse is sliced with the next
+        pulse's boundaries.
+R2      The FFT advances only on valid samples,  serious  Each FFT stage advances on its own valid     run ``flush``: a burst ends
+        so the last echo of a burst and the               word, so the pipeline registers drain        with one discard echo and every
+        discard echo's close never leave it and           without input, and the discard echo's        cell is read out
+        the burst's last cells are never read             samples push out the previous echo. This
+        out.                                              replaces the plan's zero feeding.
+R3      A registered ``m_axis_tready`` loses a   serious  ``m_axis_tready`` drives the load enables    run ``backpressure``: random
+        beat when the formatter stalls for one            of the output registers through one gate     and single-cycle stalls
+        cycle, or sends one twice.                        level; the next beat waits in a register.
+R4      The memory test is entered with an echo  serious  The request waits until a discard echo has   run ``memtest``: entered and
+        in the FFT, and the rings' test patterns          flushed the pipeline and the readout is      left in mid-traffic with a
+        are later added as science data.                  idle; after exit, echoes are dropped until   readout pending
+                                                          the clear ends; words left in the FFT
+                                                          belong to no accumulated pulse.
+R5      The formatter stalls for 2,000 cycles    serious  A reply queue of 4 places; a read that       run ``backpressure``: a long
+        while reads keep arriving; read Q+1                finds it full is dropped and counted in      stall with more reads than
+        vanishes without trace.                           ``REPLY_DROPS``.                             places
+R6      A header-only packet or an overrun pulse serious  A header without samples is dropped and      run ``errors``: header-only
+        carries the previous cell's close and is          leaves the open cells alone; a pulse whose   echo and an overrun
+        dropped, so two rotations merge.                  bins are dropped still carries out its
+                                                          close.
+R7      A reset of this block alone at sample    serious  After a reset the first packet is dropped    run ``reset``: resets in
+        100 leaves the receiver sending sample            up to its ``tlast``; the receiver opens      mid-packet, then a read in
+        101, which the parser takes for a header.         with a one-beat no-operation packet.         the first cycle after the clear
+R8      Counted to the multiplier input, three   serious  Counted to the mixer's output register       assertion in ``esp_mixer`` on
+        transport registers put the first mixed           (cycle 10), leaving two transport            every pulse, in every run
+        sample in cycle 13, past the limit of 12.         registers at most.
+R9      With N = 256 every 8-bit boundary is at  minor    The boundary value 255 stands for N.         run ``hazard``: a slice ends
+        most 255, so bin 255 is always dropped.                                                        at the top of the spectrum
+R10     The SRAM address hold of 0.87 to 0.94 ns minor    About one delay cell on each used SRAM       hold at the slow and fast
+        at the slow corner exceeds what a                 input, placed in the channels.               corners in the sign-off run
+        register gives, and fails at the fast                                                          (not yet run)
+        corner as well.
+R11     Tie cells, the clock tree and hold cells minor    These are counted apart from the function    cell count table in the runs
+        add about 3,000 to 4,000 cells, which             when N is set.                               record of the first synthesis
+        would push N down for no functional                                                            and placement
+        reason.
+S1      Echo A complete, B cut after 4 samples,  serious  After a short echo the FFT is fed zeros up   run ``errors``: A, short B,
+        C complete: the tag queue must hold A, B          to N samples, and an echo whose header       C dropped during the fill,
+        and C, and a stage counter restarted by           arrives during the fill is dropped and       D accumulated
+        C gives A's last bins wrong twiddles.             counted; samples beyond N are ignored.
+S2      ``rst_n`` falls during a slice table     serious  The specification leaves both tables         run ``reset``: the model fills
+        write or a header's table read; the word          undefined after every reset, and they must   both tables with random words
+        is damaged and later echoes use it.               be rewritten before the first echo.          at every reset
+S3      With the output stalled, beam 0 in cells serious  One waiting flag per cell; closing a         run ``errors``: cells 5, 6, 5,
+        5, 6, 5, 6 queues cell 5 twice and reads          waiting cell adds no queue entry.            6, 5 with ``m_axis_tready``
+        it out again while it is open.                                                                 held low
+S4      A reset of this block alone in the       serious  After the post-reset clear the block sends   run ``reset``: a reset in the
+        middle of a readout packet joins the cut          a 10-beat no-operation packet first; the     middle of an output packet,
+        packet to the next packet header.                 formatter drops it and every packet of       with a monitor that is not
+                                                          invalid length.                              reset with the block
+S5      Echoes back to back: header k+2 arrives  serious  The slicer keeps an active tag and two       runs ``workload`` and
+        a few cycles after pulse k+1's last               pending tags, not two entries in all.        ``hazard``: echoes at N+8
+        sample, while pulse k is still active,                                                         cycles
+        so a queue of two entries in all
+        overflows.
+S6      A long echo's ``tlast`` arrives after    minor    A long echo is flagged at its Nth sample     run ``errors``: a long echo
+        its first bin has left the FFT, so its            when ``tlast`` is low there.
+        error flag comes too late.
+======= ======================================== ======== ============================================ ==============================
+
+Rows S1 to S4 come from a second reading of the plan. Rows S5 and S6 were
+found while the specification was written.

@@ -1,0 +1,207 @@
+Havre-ESP design plan
+=====================
+
+Havre-ESP is the echo slice processor of a Ku-band scatterometer. It turns
+each radar echo into a power spectrum, adds every bin of the spectrum into
+one of 1,024 saturating sums chosen by beam, azimuth cell and slice, and
+sends each closed azimuth cell to the science data formatter. The block is
+hardened as one flat level, ``havre_esp``, on IHP SG13G2 with eight SRAM
+macros, and runs on one clock, ``clk_core``, at 137.5 MHz (7.27 ns). What is
+seen at the ports is specified in the Havre-ESP interface document, which
+this plan does not repeat.
+
+Units
+-----
+
+========================= =========== =========================================== =============================
+Unit                      Module      Work                                        Memory
+========================= =========== =========================================== =============================
+parser and configuration  esp_parser  splits packets, owns the registers and      none
+                                      counters, drives the configuration bus
+reference generator       esp_refgen  reads the pulse's start values, runs the    reference table, 1P 256x32
+                                      phase and frequency accumulators, looks up
+                                      cos and sin
+dechirp mixer             esp_mixer   delays samples to meet their reference,     none
+                                      complex multiply, rounds to 16 bits
+FFT                       esp_fft     radix-2^2 single-path delay feedback        delay lines N/2 and N/4,
+                                                                                  2 x 2P 256x32
+power detector            esp_power   re^2 + im^2, rounded to 20 bits             none
+slice mapper              esp_slicer  pulse tag and slice entry queues, maps      slice table, 1P 256x64
+                                      each bin to its slice
+accumulator               esp_accum   read-modify-write of the sums with bypass,  4 banks, 2P 256x32
+                                      closes, clears, memory-test access
+readout packer            esp_readout reads and clears closed cells, packs 64-bit none
+                                      beats, merges replies, drives m_axis
+========================= =========== =========================================== =============================
+
+The SRAMs, the clock gates and the reset synchronizer sit behind the
+wrappers esp_sram_1p256x32, esp_sram_1p256x64, esp_sram_2p256x32,
+esp_clock_gate and esp_reset_sync. The wrappers tie the BIST ports
+inactive, the bit masks to ones and A_DLY and B_DLY to one.
+
+Unit interfaces
+---------------
+
+All units run on ``clk_core`` and take the synchronized reset ``rst_n``,
+active low, which clears their control registers asynchronously. Datapath
+registers and SRAM contents have no reset. Signals named ``*_valid`` or
+``*_push`` are single-cycle strobes. Every signal that leaves a unit comes
+from a register unless the table says otherwise.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The parser issues one access per strobe on ``cfg_valid``, two cycles after
+the last beat of the configuration packet is accepted. A header's table
+reads happen one and two cycles after its last beat, so the two never meet
+on a single-port table.
+
+=========== ===== ==================================================================
+Signal      Width Meaning
+=========== ===== ==================================================================
+cfg_valid   1     access strobe
+cfg_write   1     1 for a write, 0 for a read
+cfg_target  4     target as in the interface document
+cfg_addr    8     word address
+cfg_wdata   64    write data
+=========== ===== ==================================================================
+
+A unit answers a read of its own targets with ``cfg_rvalid`` and
+``cfg_rdata`` (64 bits, zero above a 32-bit word) exactly three cycles
+after ``cfg_valid``: its SRAM address register loads at the end of the
+strobe cycle, the SRAM samples it one cycle later, and the capture register
+at the macro's pins holds the word in the third cycle. A write is made on
+the same schedule. The FFT delay lines and the accumulator banks accept
+accesses only while ``memtest_active`` is high, and the parser refuses the
+others itself.
+
+Front end to back end
+~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ============== ===============================================
+Signal           Width From, to       Meaning
+================ ===== ============== ===============================================
+mix_valid        1     mixer, FFT     mixed sample strobe
+mix_re, mix_im   16    mixer, FFT     mixed sample
+hdr_valid        1     parser, slicer echo header decoded, one cycle after its last beat
+hdr_beam         1     parser, slicer beam
+hdr_cell         5     parser, slicer azimuth[15:11]
+hdr_step         6     parser, slicer azimuth[15:10], slice table entry
+hdr_discard      1     parser, slicer discard flag
+end_valid        1     parser, slicer the echo's sample count is known (at its last
+                                      beat, or at its Nth sample without tlast)
+end_error        1     parser, slicer the echo has other than N samples
+memtest_active   1     parser, units  memory test granted
+clear_start      1     parser, accum  start the clear at the end of the memory test
+clearing         1     accum, parser  clear running; resets to 1
+pipe_idle        1     back, parser   no pulse in flight and the readout idle
+overrun          1     accum, parser  one echo dropped as an overrun
+rep_reserve      1     parser, readout a read has taken a reply place
+rep_push         1     parser, readout reply data ready, three cycles after the access
+rep_refused      1     parser, readout the read was refused
+rep_target       4     parser, readout target of the read
+rep_addr         8     parser, readout address of the read
+rep_data         64    parser, readout read data
+rep_full         1     readout, parser all 4 reply places taken or reserved
+readout_busy     1     readout, parser readout queue, packer or output not empty
+================ ===== ============== ===============================================
+
+FFT output
+~~~~~~~~~~
+
+========== ====== =======================================================
+Signal     Width  Meaning
+========== ====== =======================================================
+fft_valid  1      bin strobe
+fft_pos    log2 N position of the bin in its frame; the bin is bit-reverse(pos)
+fft_re,    16     bin value
+fft_im
+========== ====== =======================================================
+
+A bin with ``fft_pos`` = 0 is the first bin of a frame and makes the next
+pulse tag active. The FFT advances each stage only when a valid word
+reaches it, and the stage's clock gate opens on that strobe. The pipeline
+registers between stages therefore drain without new input, while the
+delay lines keep the rest of a frame until the next frame's samples push
+it out. A pulse's first bin thus reaches the power detector a fixed number
+of cycles after its last sample, and its other bins follow as the next
+frame is fed.
+
+Pipeline and latencies
+----------------------
+
+Cycle 0 is the cycle in which the last header beat of an echo is accepted.
+
+===== ======================================================================
+Cycle Step
+===== ======================================================================
+1     the parser decodes the header; the reference and slice table addresses
+      are registered
+2     the reference table samples its address; the first slice word is read
+3     the reference word is captured at the macro's pins
+4     the start values move to the generator's shadow register
+5     the phase and frequency accumulators load
+6-8   sine table lookup
+9     the first sample meets its reference at the multiplier input
+10    the rounded product is in the mixer's output register
+===== ======================================================================
+
+The first sample of a pulse can arrive in cycle 1 at the earliest. It
+passes a fixed delay line of matching length, so that it is mixed by the
+end of cycle 10, two cycles inside the limit of 12 in the requirements.
+Samples that arrive later keep their place in the delay line, and the
+phase and frequency accumulators advance once per sample.
+
+Pulse tags
+~~~~~~~~~~
+
+The slicer keeps an active tag and a queue of two pending tags, each with
+its slice entry. A tag is pushed at the header and becomes active at the
+pulse's first bin. Two pending tags are needed, not one: with echoes back
+to back, header k+2 arrives a few cycles after pulse k+1's last sample,
+before pulse k+1's first bin has left the FFT, while pulse k is still
+active.
+
+Memories
+--------
+
+============================= ===================== ====== ============================================
+Store                         Macro                 Unit   Address
+============================= ===================== ====== ============================================
+reference table               1P 256x32             refgen {beam, azimuth[15:9]}
+slice table                   1P 256x64             slicer {beam, azimuth[15:10], word}
+FFT delay line N/2            2P 256x32             fft    ring pointer; word {re, im}
+FFT delay line N/4            2P 256x32             fft    ring pointer; word {re, im}
+accumulator banks 0 to 3      2P 256x32 each        accum  bank cell[1:0], word {beam, cell[4:2], slot}
+============================= ===================== ====== ============================================
+
+Each macro's outputs are captured in a register at its pins before any
+logic uses them, and its inputs come from registers loaded one cycle before
+the macro samples them. No edge of a two-port macro reads and writes one
+address: the rings read the word that will be written next, the
+accumulator takes the bypass registers for updates one and two cycles
+apart, and the readout clears a word one cycle or more after it has read
+it.
+
+Clocks, reset and scan
+----------------------
+
+``clk_core`` is the only functional clock. The eight SRAMs are clocked a
+few hundred picoseconds ahead of the registers, because their access time
+at the slow corner (about 5.3 ns of the 7.27 ns period) leaves little for
+the path into the capture registers. The FFT stages and the four
+accumulator bank datapaths have clock gates (sg13g2_slgcp_1 behind
+esp_clock_gate), enabled by their valid strobes, with the test enable on
+``scan_en``.
+
+``rst_n`` is asserted asynchronously and released through esp_reset_sync,
+two flip-flops with asynchronous clear. ``scan_mode`` bypasses the
+synchronizer so that the scan chains see the pin. The minimum reset length
+of two cycles clears every control register at once; the datapath has no
+reset and needs none, because every bin that the pipeline holds at reset
+belongs to no pulse tag and is dropped.
+
+Every flip-flop is a scan flip-flop in one of eight chains, balanced to
+within one flip-flop and stitched by placement. Scan shift runs at 25 MHz
+(the ``shift`` mode, clock ``clk_shift`` on port ``clk_core``) with
+``scan_en`` and ``scan_mode`` high.

@@ -1,0 +1,47 @@
+# Havre-ESP sign-off, flat block
+include = "signoff/havre_esp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/havre_esp/synth.v"
+odb = "build/havre_esp/final.odb"
+gds = "build/havre_esp/final.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/havre_esp_func.sdc"]
+
+# scan shift at 25 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/havre_esp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis; functional mode holds scan_en and scan_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer so that the chains see the pin; rst_n is held inactive while shifting"
