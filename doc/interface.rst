@@ -82,7 +82,9 @@ slice table entry           15:10            64
 accumulator cell            15:11            32
 =========================== ================ ==========================
 
-An echo with exactly N samples is a complete echo. The outcomes of the
+The receiver sends the first header beats of two echoes at least N + 8
+cycles apart, which leaves the spare cycles that the look count and the
+readout use. An echo with exactly N samples is a complete echo. The outcomes of the
 other lengths are:
 
 ============================= ============================================
@@ -107,7 +109,9 @@ echo spoils only its own results.
 An echo is also dropped whole, and counted in ``ECHO_DROPS``, when its first
 header beat is accepted while the memory test is active or while the
 accumulator is being cleared after the memory test. A dropped echo reads no
-table, closes no cell and is not seen by the accumulator.
+table, closes no cell, is not seen by the accumulator and is counted only in
+``ECHO_DROPS``, whatever its length. An echo that is dropped whole or has no
+samples is not an accepted echo.
 
 Configuration write and read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +202,9 @@ Beat Bits    Field
 1    63:0    read data; a 32-bit store returns its word in bits 31:0
 ==== ======= ========================================================
 
+All other bits of beat 0 are zero, and a 32-bit store returns zero in bits
+63:32 of beat 1.
+
 Replies and readout packets are never interleaved within a packet. When
 both kinds wait, the output alternates between them. The order between a
 reply and a readout packet is otherwise free, and a checker must compare
@@ -206,8 +213,9 @@ each kind in its own order.
 Registers
 ---------
 
-Register addresses not listed read as zero and ignore writes. Writes to
-read-only registers are ignored.
+Register addresses not listed read as zero and ignore writes, and so do
+register bits that the table does not list. Writes to read-only registers
+are ignored.
 
 ======= ============ ====== =======================================================
 Address Name         Access Contents
@@ -224,7 +232,9 @@ Address Name         Access Contents
 8       REPLY_DROPS  RO     bits 15:0, reads dropped with the reply queue full
 ======= ============ ====== =======================================================
 
-The counters saturate at 65,535 and are cleared only by reset. All
+``READOUT_BUSY`` is set while a closed cell waits, the packer holds a
+packet or a readout packet is being sent. Replies do not set it. The
+counters saturate at 65,535 and are cleared only by reset. All
 registers reset to zero. ``PACKET_DROPS`` counts unknown types, wrong
 configuration lengths, refused writes, header-only echoes and the packet
 that is dropped after every reset.
@@ -360,9 +370,11 @@ the last echo accepted is a discard echo whose cell closes have been
 carried out, or no echo has been accepted since the reset or the last
 memory test, and the readout queue, the packer and the output are empty.
 Echoes keep being processed while the request waits, so you must send a
-discard echo to let the request complete. If the output is not stalled,
-the request completes within 200 cycles of the later of the ``MEMTEST``
-write and the last beat of the discard echo.
+discard echo to let the request complete. Replies do not delay the grant. The request completes within 200 cycles of
+the latest of the ``MEMTEST`` write, the last beat of the discard echo and
+the end of the last output stall. Clearing ``MEMTEST`` while
+``MEMTEST_WAIT`` is set withdraws the request without a clear. A request
+made while ``CLEARING`` is set is granted after the clear.
 
 While ``MEMTEST_ACTIVE`` is set, every word of all eight SRAMs can be
 written and read through configuration packets, and echoes are dropped
@@ -394,6 +406,28 @@ two-stage synchronizer. After the release the block:
 Everything in flight is lost: pulses in the pipeline, waiting cells,
 queued replies and the packet being sent. The tables are undefined, as
 stated under Tables.
+
+Latencies
+---------
+
+The bench and the reference model rely on these bounds, which the design
+keeps.
+
+========================================== =====================================
+Event                                      Bound
+========================================== =====================================
+pulse reaches the accumulator              0 to 100 cycles after its last sample
+readout of a closed cell, output free      within 32 cycles on a bank with no
+                                           accumulation, otherwise within
+                                           3(N + 8) + 64 cycles
+reply leaves, output free                  its last beat by the 15th ready cycle
+                                           after the read's last beat + 10
+register read                              returns the value that the register
+                                           holds 5 cycles after the read's last
+                                           beat; an accumulator event (an
+                                           overrun) is counted when its pulse
+                                           reaches the accumulator
+========================================== =====================================
 
 Where requests meet
 -------------------
