@@ -7,10 +7,13 @@
     "rtl/esp_fft.sv",
     "rtl/esp_fft_butterfly.sv",
     "rtl/esp_fft_delay.sv",
+    "rtl/esp_fft_multiplier.sv",
     "rtl/esp_fft_ring.sv",
     "rtl/esp_fft_twiddle.sv",
     "rtl/esp_fft_twiddle_table.sv",
     "rtl/esp_mixer.sv",
+    "rtl/esp_mixer_booth.sv",
+    "rtl/esp_mixer_compress.sv",
     "rtl/esp_parser.sv",
     "rtl/esp_power.sv",
     "rtl/esp_readout.sv",

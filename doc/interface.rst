@@ -143,9 +143,10 @@ Target Store                        Words Bits  Access
 ====== ============================ ===== ===== ==========================
 
 A refused write is dropped and counted in ``PACKET_DROPS``. A refused read
-is answered by a reply with the refused flag set and zero data. A write
-takes effect before the next packet is decoded, so an echo header that
-follows a table write in the stream reads the new word.
+is answered by a reply with the refused flag set and zero data. Configuration packets take effect in stream order. A write takes effect
+before the next packet is decoded, so an echo header that follows a table
+write in the stream reads the new word, and a read returns the word as it
+was before any write that follows the read in the stream.
 
 Every read that is not dropped produces exactly one reply. Replies leave in
 the order of their reads. The reply queue holds 4 replies, counting the one

@@ -46,7 +46,10 @@ All units run on ``clk_core`` and take the synchronized reset ``rst_n``,
 active low, which clears their control registers asynchronously. Datapath
 registers and SRAM contents have no reset. Signals named ``*_valid`` or
 ``*_push`` are single-cycle strobes. Every signal that leaves a unit comes
-from a register unless the table says otherwise.
+from a register, except the accumulator's configuration answer (its four
+capture registers through an AND-OR), and ``queue_pop``, ``read_valid``
+and ``read_ready`` between the accumulator and the readout, which are one
+or two gates from registers.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -83,7 +86,7 @@ Signal           Width From, to       Meaning
 ================ ===== ============== ===============================================
 mix_valid        1     mixer, FFT     mixed sample strobe
 mix_re, mix_im   16    mixer, FFT     mixed sample
-hdr_valid        1     parser, slicer echo header decoded, one cycle after its last beat
+hdr_valid        1     parser, slicer echo header decoded, two cycles after its last beat
 hdr_beam         1     parser, slicer beam
 hdr_cell         5     parser, slicer azimuth[15:11]
 hdr_step         6     parser, slicer azimuth[15:10], slice table entry
@@ -97,12 +100,13 @@ clearing         1     accum, parser  clear running; resets to 1
 pipe_idle        1     back, parser   no pulse in flight and the readout idle
 overrun          1     accum, parser  one echo dropped as an overrun
 rep_reserve      1     parser, readout a read has taken a reply place
-rep_push         1     parser, readout reply data ready, three cycles after the access
+rep_push         1     parser, readout reply data ready, four cycles after the access
 rep_refused      1     parser, readout the read was refused
 rep_target       4     parser, readout target of the read
 rep_addr         8     parser, readout address of the read
 rep_data         64    parser, readout read data
 rep_full         1     readout, parser all 4 reply places taken or reserved
+rep_release      1     readout, parser a reply's last beat was accepted
 readout_busy     1     readout, parser readout queue, packer or output not empty
 ================ ===== ============== ===============================================
 
@@ -135,22 +139,43 @@ Cycle 0 is the cycle in which the last header beat of an echo is accepted.
 ===== ======================================================================
 Cycle Step
 ===== ======================================================================
-1     the parser decodes the header; the reference and slice table addresses
-      are registered
-2     the reference table samples its address; the first slice word is read
+1     the parser decodes the header; the reference table address is
+      registered
+2     the reference table samples its address; ``hdr_valid`` reaches the
+      slicer, which reads its two words in cycles 3 and 4
 3     the reference word is captured at the macro's pins
 4     the start values move to the generator's shadow register
 5     the phase and frequency accumulators load
-6-8   sine table lookup
-9     the first sample meets its reference at the multiplier input
-10    the rounded product is in the mixer's output register
+6-7   sine table lookup
+8     the first sample meets its reference at the multiplier input
+9     the rounded product is loaded into the mixer's output register
 ===== ======================================================================
 
 The first sample of a pulse can arrive in cycle 1 at the earliest. It
 passes a fixed delay line of matching length, so that it is mixed by the
-end of cycle 10, two cycles inside the limit of 12 in the requirements.
+end of cycle 9, three cycles inside the limit of 12 in the requirements.
+An assertion in esp_mixer checks this on every pulse whose first sample
+follows its header directly.
 Samples that arrive later keep their place in the delay line, and the
 phase and frequency accumulators advance once per sample.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+A bin reaches a bank's datapath in cycle d. Port A reads its sum (the SRAM
+samples the address at the end of d+2), the read register at the macro's
+pins captures it at the end of d+3, and in d+4 the select, a 32-bit prefix
+adder and the saturation produce the new sum, which is loaded into bypass
+register 1 and into the port B write register. Port B writes it at the end
+of d+5. An update of the same sum 1, 2 or 3 cycles later takes bypass
+register 1, 2 or 3, and at distance 3 the read is not used because it falls
+on the edge of the write. From distance 4 the SRAM holds the sum. The loop
+from the read register and the bypass registers through select, add and
+saturation back to bypass register 1 is the one that sets the clock.
+
+A cell stops waiting no later than 3 cycles after its sixteenth word has
+been cleared. A readout packet starts only once all 16 words are in the
+packer, so it never pauses for the banks in mid-packet.
 
 Pulse tags
 ~~~~~~~~~~

@@ -105,7 +105,7 @@ module esp_accum (
   logic [31:0] old_merged;
   logic        busy;
 
-  // pulse decisions at the first bin
+  // decide the pulse at its first bin
   assign first       = bin_valid && bin_first;
   assign pulse_waits = waiting[{bin_beam, bin_cell}];
   assign accept_new  = !bin_discard && !bin_error && !pulse_waits;
@@ -160,8 +160,8 @@ module esp_accum (
   // mark closed cells and queue them once
   assign push = close_valid && !waiting[close_id];
 
-  assign push_onehot    = {63'd0, push} << close_id;
-  assign release_onehot = {63'd0, release_valid} << {release_beam, release_cell};
+  assign push_onehot    = {64{push}} & (64'd1 << close_id);
+  assign release_onehot = {64{release_valid}} & (64'd1 << {release_beam, release_cell});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,7 +171,7 @@ module esp_accum (
     end
   end
 
-  // readout queue
+  // track queue occupancy
   // A cell is queued at most once while it waits, so 64 places never
   // overflow.
   always_comb begin
@@ -213,7 +213,7 @@ module esp_accum (
   assign queue_beam = queue_entry[0][5];
   assign queue_cell = queue_entry[0][4:0];
 
-  // issue register for accepted bins
+  // register accepted bins for issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_bin    <= 1'b0;
@@ -322,7 +322,7 @@ module esp_accum (
     end
   end
 
-  // readout words
+  // register readout words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -335,11 +335,11 @@ module esp_accum (
     word_data <= old_merged;
   end
 
-  // memory test replies come straight from the capture registers
+  // answer memory-test reads from the capture registers
   assign cfg_rvalid = any_read_valid;
   assign cfg_rdata  = {32'd0, old_merged};
 
-  // clear sweep over all banks at once
+  // sweep all banks at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing   <= 1'b1;
@@ -353,7 +353,7 @@ module esp_accum (
     end
   end
 
-  // idle once every close and update is done
+  // report idle once closes and updates are done
   assign busy = close_valid
              || close_later_valid
              || look_pending

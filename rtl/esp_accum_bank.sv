@@ -21,7 +21,7 @@ module esp_accum_bank (
   logic        enable;
 
   // read stage, address at the macro
-  logic        read_valid0;
+  logic        valid0;
   logic        update0;
   logic        clear0;
   logic        port_a_enable;
@@ -29,14 +29,14 @@ module esp_accum_bank (
   logic [3:0]  select0;
 
   // macro output stage
-  logic        read_valid1;
+  logic        valid1;
   logic        update1;
   logic        clear1;
   logic [7:0]  addr1;
   logic [3:0]  select1;
 
   // add stage
-  logic        read_valid2;
+  logic        valid2;
   logic        update2;
   logic        clear2;
   logic [7:0]  addr2;
@@ -60,7 +60,7 @@ module esp_accum_bank (
   logic [31:0] new_value;
 
   // gate the datapath clock while empty
-  assign busy   = read_valid0 || read_valid1 || read_valid2 || write_enable3;
+  assign busy   = valid0 || valid1 || valid2 || write_enable3;
   assign enable = issue_valid || write_valid || busy;
 
   esp_clock_gate u_gate (
@@ -73,23 +73,23 @@ module esp_accum_bank (
   // compare with the three updates ahead
   // An update three cycles ahead writes on the edge at which this read
   // would sample, so the read is suppressed and bypass 3 is used instead.
-  assign match1 = read_valid0 && update0 && addr0 == issue_addr;
-  assign match2 = read_valid1 && update1 && addr1 == issue_addr;
-  assign match3 = read_valid2 && update2 && addr2 == issue_addr;
+  assign match1 = valid0 && update0 && addr0 == issue_addr;
+  assign match2 = valid1 && update1 && addr1 == issue_addr;
+  assign match3 = valid2 && update2 && addr2 == issue_addr;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid0   <= 1'b0;
+      valid0        <= 1'b0;
       port_a_enable <= 1'b0;
-      read_valid1   <= 1'b0;
-      read_valid2   <= 1'b0;
+      valid1        <= 1'b0;
+      valid2        <= 1'b0;
       write_enable3 <= 1'b0;
     end else begin
-      read_valid0   <= issue_valid;
+      valid0        <= issue_valid;
       port_a_enable <= issue_valid && !(match1 || match2 || match3);
-      read_valid1   <= read_valid0;
-      read_valid2   <= read_valid1;
-      write_enable3 <= (read_valid2 && update2) || write_valid;
+      valid1        <= valid0;
+      valid2        <= valid1;
+      write_enable3 <= (valid2 && update2) || write_valid;
     end
   end
 
@@ -144,7 +144,7 @@ module esp_accum_bank (
   // The same gate level also forces zero for a readout clear and loads
   // the data of a direct write, so the loop holds only select, add and
   // saturate.
-  assign keep_sum  = read_valid2 && update2 && !clear2;
+  assign keep_sum  = valid2 && update2 && !clear2;
   assign sum       = {1'b0, old_value} + {13'd0, operand2};
   assign new_value = ({32{keep_sum}} & (sum[31:0] | {32{sum[32]}})) | write_data;
 
@@ -155,10 +155,10 @@ module esp_accum_bank (
     bypass3 <= bypass2;
   end
 
-  // results
+  // flag results
   // A memory-test read never matches an update, so its old value is the
   // capture register itself.
-  assign old_valid  = read_valid2 && clear2;
-  assign read_valid = read_valid2 && !update2;
+  assign old_valid  = valid2 && clear2;
+  assign read_valid = valid2 && !update2;
 
 endmodule

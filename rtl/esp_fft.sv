@@ -34,6 +34,7 @@ module esp_fft #(
   logic [1:0]      test_read;
   logic [1:0]      test_capture;
   logic [1:0]      test_reply;
+  logic            reply_valid;
   logic [7:0]      test_address;
   logic [31:0]     test_data;
   logic [31:0]     ring_word [2];
@@ -52,11 +53,13 @@ module esp_fft #(
       test_read    <= 2'b00;
       test_capture <= 2'b00;
       test_reply   <= 2'b00;
+      reply_valid  <= 1'b0;
     end else begin
       test_write   <= test_select & {2{cfg_write}};
       test_read    <= test_select & {2{~cfg_write}};
       test_capture <= test_read;
       test_reply   <= test_capture;
+      reply_valid  <= |test_capture;
     end
   end
 
@@ -65,13 +68,14 @@ module esp_fft #(
     test_data    <= cfg_wdata[31:0];
   end
 
-  assign cfg_rvalid = |test_reply;
+  // Answer from the capture register at the pins of the ring that was read
+  assign cfg_rvalid = reply_valid;
   assign cfg_rdata  = {32'd0, ({32{test_reply[0]}} & ring_word[0]) | ({32{test_reply[1]}} & ring_word[1])};
 
   for (genvar s = 0; s < STAGES; s++) begin : stage
-    localparam int  BLOCK = FFT_POINTS >> s;
-    localparam bit  ODD = (s % 2) == 1;
-    localparam bit  TWIDDLE = ODD && (BLOCK > 2);
+    localparam int BLOCK = FFT_POINTS >> s;
+    localparam bit ODD = (s % 2) == 1;
+    localparam bit TWIDDLE = ODD && (BLOCK > 2);
 
     logic        stage_clk;
     logic [31:0] feed;
@@ -104,7 +108,7 @@ module esp_fft #(
 
     assign feed = {feed_re, feed_im};
 
-    // Rings for the two longest delay lines, registers for the rest
+    // Keep the two longest delay lines in rings, the rest in registers
     if (s < 2) begin : ring
       esp_fft_ring #(
         .DEPTH (BLOCK / 2)
@@ -134,7 +138,7 @@ module esp_fft #(
       );
     end
 
-    // Twiddle after an odd stage whose block before is over 4 words
+    // Multiply by twiddles after an odd stage whose block before is over 4 words
     if (TWIDDLE) begin : rotation
       esp_fft_twiddle #(
         .BLOCK (2 * BLOCK)
@@ -160,7 +164,8 @@ module esp_fft #(
     end
   end
 
-  // Count output positions, the first word after reset being position 1
+  // Count output positions. The first word after reset is position 1,
+  // because the N - 1 words held in the delay lines come out ahead of frame 0.
   always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_pos <= '0;

@@ -28,29 +28,40 @@ module esp_fft_butterfly #(
   logic               rotate;
   logic signed [15:0] cross_re;
   logic signed [15:0] cross_im;
-  logic signed [16:0] plus_re;
-  logic signed [16:0] minus_re;
-  logic signed [16:0] plus_im;
-  logic signed [16:0] minus_im;
-  logic [15:0]        sum_re;
+  logic [15:0]        plus_re;
+  logic [15:0]        minus_re;
+  logic [15:0]        plus_im;
+  logic [15:0]        minus_im;
   logic [15:0]        sum_im;
-  logic [15:0]        difference_re;
   logic [15:0]        difference_im;
 
-  // Halve with round half up and saturation
-  function automatic logic [15:0] halve(input logic signed [16:0] value);
+  // Halve a + b with round half up as (a >> 1) + (b >> 1) + (a[0] | b[0]),
+  // which never overflows
+  function automatic logic [15:0] halve_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic round_up;
+    round_up  = a[0] | b[0];
+    halve_sum = 16'(signed'(a[15:1])) + 16'(signed'(b[15:1])) + 16'(round_up);
+  endfunction
+
+  // Halve a - b with round half up as (a >> 1) - (b >> 1) + (a[0] & ~b[0]),
+  // saturating its one overflow, 32768
+  function automatic logic [15:0] halve_difference(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic               round_up;
     logic signed [16:0] rounded;
-    rounded = 17'(signed'(value[16:1])) + 17'(value[0]);
+    round_up = a[0] & ~b[0];
+    rounded  = 17'(signed'(a[15:1])) - 17'(signed'(b[15:1])) + 17'(round_up);
     if (rounded[16] != rounded[15]) begin
-      halve = 16'h7fff;
+      halve_difference = 16'h7fff;
     end else begin
-      halve = rounded[15:0];
+      halve_difference = rounded[15:0];
     end
   endfunction
 
+  // Open the gate during reset as well, so that the counter sees its reset
+  // at a clock edge even where a simulator starts with the reset already low
   esp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (stage_clk)
   );
@@ -84,23 +95,21 @@ module esp_fft_butterfly #(
   assign cross_re = rotate ? in_im : in_re;
   assign cross_im = rotate ? in_re : in_im;
 
-  assign plus_re  = 17'(signed'(delay_re)) + 17'(cross_re);
-  assign minus_re = 17'(signed'(delay_re)) - 17'(cross_re);
-  assign plus_im  = 17'(signed'(delay_im)) + 17'(cross_im);
-  assign minus_im = 17'(signed'(delay_im)) - 17'(cross_im);
+  assign plus_re  = halve_sum(delay_re, cross_re);
+  assign minus_re = halve_difference(delay_re, cross_re);
+  assign plus_im  = halve_sum(delay_im, cross_im);
+  assign minus_im = halve_difference(delay_im, cross_im);
 
   // Swap the imaginary sum and difference under -j
-  assign sum_re        = halve(plus_re);
-  assign difference_re = halve(minus_re);
-  assign sum_im        = rotate ? halve(minus_im) : halve(plus_im);
-  assign difference_im = rotate ? halve(plus_im) : halve(minus_im);
+  assign sum_im        = rotate ? minus_im : plus_im;
+  assign difference_im = rotate ? plus_im : minus_im;
 
   // Store the first half, pass the stored differences out
-  assign feed_re = second ? difference_re : in_re;
+  assign feed_re = second ? minus_re : in_re;
   assign feed_im = second ? difference_im : in_im;
 
   always_ff @(posedge stage_clk) begin
-    out_re <= second ? sum_re : delay_re;
+    out_re <= second ? plus_re : delay_re;
     out_im <= second ? sum_im : delay_im;
   end
 

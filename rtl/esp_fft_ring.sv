@@ -62,7 +62,9 @@ module esp_fft_ring #(
     .b_dout (read_data)
   );
 
-  // Capture at the next stage word, or one cycle after a test read
+  // Capture a read at the next stage word, however late it comes, because
+  // the macro holds its output until its next read. A test read is
+  // captured in the cycle after it.
   esp_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (valid | test_capture),

@@ -15,7 +15,8 @@ module esp_mixer (
 );
 
   // Samples leave the parser three cycles after the header beat at the
-  // earliest and meet their reference five registers later.
+  // earliest and meet their reference five registers later. The last of
+  // these holds the radix-4 digits instead of the sample.
   localparam int DELAY = 5;
 
   localparam int DIGITS = 6;
@@ -29,13 +30,19 @@ module esp_mixer (
 
   logic [DELAY-1:0] delay_valid;
   logic [DELAY-1:0] delay_start;
-  logic [11:0]      delay_i [DELAY];
-  logic [11:0]      delay_q [DELAY];
+  logic [11:0]      delay_i [DELAY-1];
+  logic [11:0]      delay_q [DELAY-1];
 
   logic [11:0]      sample_i;
   logic [11:0]      sample_q;
   logic [2:0]       i_bits [DIGITS];
   logic [2:0]       q_bits [DIGITS];
+  logic [DIGITS-1:0] i_one_next;
+  logic [DIGITS-1:0] i_two_next;
+  logic [DIGITS-1:0] i_negative_next;
+  logic [DIGITS-1:0] q_one_next;
+  logic [DIGITS-1:0] q_two_next;
+  logic [DIGITS-1:0] q_negative_next;
   logic [DIGITS-1:0] i_one;
   logic [DIGITS-1:0] i_two;
   logic [DIGITS-1:0] i_negative;
@@ -64,7 +71,7 @@ module esp_mixer (
   logic             header_seen;
   logic [3:0]       header_age;
 
-  // Delay line, valid bits
+  // Delay the valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
@@ -73,21 +80,21 @@ module esp_mixer (
     end
   end
 
-  // Delay line, samples
+  // Delay the samples
   always_ff @(posedge clk) begin
     delay_start <= {delay_start[DELAY-2:0], smp_valid & smp_first & header_seen};
     delay_i[0]  <= smp_i;
     delay_q[0]  <= smp_q;
-    for (int stage = 1; stage < DELAY; stage++) begin
+    for (int stage = 1; stage < DELAY - 1; stage++) begin
       delay_i[stage] <= delay_i[stage-1];
       delay_q[stage] <= delay_q[stage-1];
     end
   end
 
-  assign sample_i = delay_i[DELAY-1];
-  assign sample_q = delay_q[DELAY-1];
+  assign sample_i = delay_i[DELAY-2];
+  assign sample_q = delay_q[DELAY-2];
 
-  // Radix-4 digits of the samples
+  // Recode the samples in radix 4
   assign i_bits[0] = {sample_i[1:0], 1'b0};
   assign q_bits[0] = {sample_q[1:0], 1'b0};
 
@@ -97,15 +104,25 @@ module esp_mixer (
   end
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : recode
-    assign i_one[digit]      = i_bits[digit][1] ^ i_bits[digit][0];
-    assign i_two[digit]      = i_bits[digit] == 3'b011 || i_bits[digit] == 3'b100;
-    assign i_negative[digit] = i_bits[digit][2] & ~(i_bits[digit][1] & i_bits[digit][0]);
-    assign q_one[digit]      = q_bits[digit][1] ^ q_bits[digit][0];
-    assign q_two[digit]      = q_bits[digit] == 3'b011 || q_bits[digit] == 3'b100;
-    assign q_negative[digit] = q_bits[digit][2] & ~(q_bits[digit][1] & q_bits[digit][0]);
+    assign i_one_next[digit]      = i_bits[digit][1] ^ i_bits[digit][0];
+    assign i_two_next[digit]      = i_bits[digit] == 3'b011 || i_bits[digit] == 3'b100;
+    assign i_negative_next[digit] = i_bits[digit][2] & ~(i_bits[digit][1] & i_bits[digit][0]);
+    assign q_one_next[digit]      = q_bits[digit][1] ^ q_bits[digit][0];
+    assign q_two_next[digit]      = q_bits[digit] == 3'b011 || q_bits[digit] == 3'b100;
+    assign q_negative_next[digit] = q_bits[digit][2] & ~(q_bits[digit][1] & q_bits[digit][0]);
   end
 
-  // Partial products of I cos + Q sin and Q cos - I sin
+  // Register the digits
+  always_ff @(posedge clk) begin
+    i_one      <= i_one_next;
+    i_two      <= i_two_next;
+    i_negative <= i_negative_next;
+    q_one      <= q_one_next;
+    q_two      <= q_two_next;
+    q_negative <= q_negative_next;
+  end
+
+  // Form the partial products of I cos + Q sin and Q cos - I sin
   // The digits of I are negated for -I sin. A zero digit then gives an
   // all-ones row and a carry-in, which still sum to zero.
   for (genvar digit = 0; digit < DIGITS; digit++) begin : product
@@ -155,7 +172,7 @@ module esp_mixer (
     assign imag_rows[DIGITS+digit][WIDTH-1:2*digit+15] = '0;
   end
 
-  // Negation bits, one set merged into the bias row
+  // Place the negation bits
   for (genvar digit = 0; digit < DIGITS; digit++) begin : negation
     assign real_negation[2*digit]   = i_negative[digit];
     assign real_negation[2*digit+1] = 1'b0;
@@ -193,7 +210,7 @@ module esp_mixer (
     .carry (imag_carry)
   );
 
-  // Carry-save register
+  // Register the carry-save sums
   always_ff @(posedge clk) begin
     real_sum_q   <= real_sum;
     real_carry_q <= real_carry;
@@ -201,7 +218,7 @@ module esp_mixer (
     imag_carry_q <= imag_carry;
   end
 
-  // Final add and output register
+  // Add and register the result
   // Both sums stay within 2^25 in magnitude for 12-bit samples and a
   // reference of at most 8191, so the rounded result needs no saturation.
   always_ff @(posedge clk) begin
@@ -209,6 +226,7 @@ module esp_mixer (
     mix_im <= 16'((imag_sum_q + imag_carry_q) >> 10);
   end
 
+  // Follow with the valid bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -219,7 +237,7 @@ module esp_mixer (
     end
   end
 
-  // Pulse start tracking
+  // Track the pulse start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_seen   <= 1'b0;
@@ -240,8 +258,9 @@ module esp_mixer (
 
   // The header beat lies two cycles before hdr_valid, so a first sample
   // that followed it at once must be mixed while the age is at most 10.
-  always_ff @(posedge clk) begin
-    if (mix_valid && mix_start) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (mix_valid && mix_start) begin
       assert (header_age <= 4'd10)
         else $error("pulse start: first product %0d cycles after the header beat", header_age + 2);
     end

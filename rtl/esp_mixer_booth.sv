@@ -13,7 +13,8 @@ module esp_mixer_booth (
   // Select 0, 1 or 2 times the multiplicand
   assign magnitude = one ? {multiplicand[13], multiplicand} : (two ? {multiplicand, 1'b0} : 15'd0);
 
-  // Ones' complement for a negative digit, the carry-in goes in another row
+  // Invert for a negative digit
+  // The carry-in that completes the negation is added in another row.
   assign signed_row = magnitude ^ {15{negative}};
 
   // Flip the sign bit so the row needs no sign extension

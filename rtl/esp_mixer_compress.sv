@@ -21,7 +21,7 @@ module esp_mixer_compress #(
 
     logic [WIDTH-1:0] reduced [NEXT];
 
-    // Full adders on every group of three rows
+    // Add each group of three rows
     for (genvar group = 0; group < GROUPS; group++) begin : adder
       logic [WIDTH-1:0] a;
       logic [WIDTH-1:0] b;

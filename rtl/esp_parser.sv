@@ -55,8 +55,8 @@ module esp_parser #(
   localparam logic [COUNT_BITS-1:0] LAST_SAMPLE = COUNT_BITS'(FFT_POINTS - 1);
   localparam logic [31:0] ID_VALUE = {24'h455301, 8'(COUNT_BITS)};
 
-  // Cycles without an echo beat before the front end counts as drained.
-  // Covers the mixer latency and the back end's registered pipe_idle.
+  // The memory test waits this many cycles after the last header or sample,
+  // which covers the mixer latency and a registered pipe_idle in the back end.
   localparam logic [4:0] QUIET_CYCLES = 5'd16;
 
   localparam logic [3:0] TYPE_NOP   = 4'h0;
@@ -114,6 +114,7 @@ module esp_parser #(
   logic        write_start;
   logic        write_refused;
   logic        register_write;
+  logic        register_store;
   logic        echo_start;
 
   logic [2:0]  reserved;
@@ -124,7 +125,6 @@ module esp_parser #(
   logic        reply_register [4];
   logic [3:0]  reply_target [4];
   logic [7:0]  reply_addr [4];
-  logic [31:0] register_data [3];
   logic [31:0] register_value;
 
   logic        memtest_request;
@@ -142,7 +142,7 @@ module esp_parser #(
   logic [15:0] overruns;
   logic [15:0] reply_drops;
 
-  // Input port registers
+  // Register the input port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat          <= 1'b0;
@@ -163,11 +163,11 @@ module esp_parser #(
   assign fill_active = fill_count != '0;
   assign queue_full  = reserved == 3'd4;
 
-  // Refusal rules
+  // Refuse by target
   assign read_refused  = word_target > 4'd8 || (word_target > 4'd2 && !memtest_active);
   assign write_refused = cfg_target > 4'd8 || (cfg_target > 4'd2 && !memtest_active);
 
-  // Packet decoding
+  // Decode packets
   always_comb begin
     state_next     = state;
     drop_packet    = 1'b0;
@@ -201,6 +201,8 @@ module esp_parser #(
             TYPE_NOP: begin
             end
             TYPE_ECHO: begin
+              // An echo that starts in a fill, in the memory test or in its
+              // clear counts as an echo drop, even one without samples.
               echo_start = 1'b1;
               if (fill_active || memtest_active || clear_pending || clear_running) begin
                 drop_echo = 1'b1;
@@ -308,7 +310,7 @@ module esp_parser #(
     end
   end
 
-  // Echo header
+  // Hold the echo header
   always_ff @(posedge clk) begin
     if (beat && state == IDLE) begin
       echo_beam    <= word[24];
@@ -336,7 +338,7 @@ module esp_parser #(
     end
   end
 
-  // Sample count and zero fill
+  // Count samples and zero fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
@@ -355,7 +357,7 @@ module esp_parser #(
     end
   end
 
-  // Sample path
+  // Send samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid <= 1'b0;
@@ -373,7 +375,7 @@ module esp_parser #(
     end_error <= echo_error;
   end
 
-  // Configuration bus
+  // Drive the configuration bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
@@ -396,7 +398,7 @@ module esp_parser #(
     end
   end
 
-  // Reply places
+  // Count reply places
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved    <= '0;
@@ -407,7 +409,7 @@ module esp_parser #(
     end
   end
 
-  // Reply pipeline
+  // Delay the reply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 4; stage++) begin
@@ -436,11 +438,10 @@ module esp_parser #(
     end
   end
 
-  // Register read
-  // Sample in the access cycle, so that a read sees every packet before it
-  // in the stream and none after it.
+  // Read a register
+  // The value is the one held five cycles after the read's last beat.
   always_comb begin
-    case (reply_addr[0])
+    case (reply_addr[3])
       ADDRESS_ID:           register_value = ID_VALUE;
       ADDRESS_CONTROL:      register_value = {31'd0, memtest_request};
       ADDRESS_STATUS:       register_value = {28'd0, readout_busy, clearing, memtest_wait, memtest_active};
@@ -454,13 +455,7 @@ module esp_parser #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    register_data[0] <= register_value;
-    register_data[1] <= register_data[0];
-    register_data[2] <= register_data[1];
-  end
-
-  // Reply output
+  // Form the reply
   // A refused read issues no access, so no unit answers it and the OR of
   // the answers is zero in its cycle.
   always_ff @(posedge clk) begin
@@ -468,18 +463,28 @@ module esp_parser #(
     rep_target  <= reply_target[3];
     rep_addr    <= reply_addr[3];
     if (reply_register[3]) begin
-      rep_data <= {32'd0, register_data[2]};
+      rep_data <= {32'd0, register_value};
     end else begin
       rep_data <= cfg_rdata_in;
     end
   end
 
-  // Control registers
+  // Store register writes a cycle late, so that a read just ahead of a
+  // write in the stream still returns the old value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_store <= 1'b0;
+    end else begin
+      register_store <= register_write;
+    end
+  end
+
+  // Write the control registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memtest_request <= 1'b0;
       chirp_rate      <= '0;
-    end else if (register_write) begin
+    end else if (register_store) begin
       if (cfg_addr == ADDRESS_CONTROL) begin
         memtest_request <= cfg_wdata[0];
       end
@@ -489,12 +494,12 @@ module esp_parser #(
     end
   end
 
-  // Memory test entry
+  // Grant the memory test
   assign memtest_wait  = memtest_request & ~memtest_active;
   assign front_idle    = state != AZIMUTH && state != SAMPLES && !echo_start && !fill_active
                       && quiet == QUIET_CYCLES;
   assign memtest_grant = memtest_wait && flushed && front_idle && pipe_idle && !readout_busy
-                      && !clearing && !clear_pending && !clear_running && !register_write;
+                      && !clearing && !clear_pending && !clear_running && !register_write && !register_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -506,7 +511,7 @@ module esp_parser #(
     end
   end
 
-  // Memory test exit and the clear after it
+  // Leave the memory test and wait out the clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memtest_active <= 1'b0;
@@ -519,7 +524,7 @@ module esp_parser #(
       if (memtest_grant) begin
         memtest_active <= 1'b1;
       end
-      if (register_write && cfg_addr == ADDRESS_CONTROL && !cfg_wdata[0] && memtest_active) begin
+      if (register_store && cfg_addr == ADDRESS_CONTROL && !cfg_wdata[0] && memtest_active) begin
         memtest_active <= 1'b0;
         clear_start    <= 1'b1;
         clear_pending  <= 1'b1;
@@ -538,7 +543,7 @@ module esp_parser #(
     end
   end
 
-  // Error counters
+  // Count errors
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_drops <= '0;
@@ -565,16 +570,19 @@ module esp_parser #(
     end
   end
 
-  // Interface checks
-  always_ff @(posedge clk) begin
-    assert (cfg_rvalid_in == (reply_pending[3] && !reply_refused[3] && !reply_register[3]))
-      else $error("parser: configuration answer out of step with the read");
-    assert (cfg_rvalid_in || cfg_rdata_in == 64'd0)
-      else $error("parser: configuration answer data without cfg_rvalid_in");
-    assert (!(rep_full && !queue_full))
-      else $error("parser: rep_full while the parser counts a free reply place");
-    assert (!(rep_release && reserved == 3'd0))
-      else $error("parser: reply place released with none taken");
+  // Check the interfaces
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (cfg_rvalid_in == (reply_pending[3] && !reply_refused[3] && !reply_register[3]))
+        else $error("parser: configuration answer out of step with the read");
+      assert (cfg_rvalid_in || cfg_rdata_in == 64'd0)
+        else $error("parser: configuration answer data without cfg_rvalid_in");
+      assert (!(rep_full && !queue_full))
+        else $error("parser: rep_full while the parser counts a free reply place");
+      assert (!(rep_release && reserved == 3'd0))
+        else $error("parser: reply place released with none taken");
+    end
   end
 
 endmodule

@@ -149,7 +149,7 @@ module esp_readout (
     end
   end
 
-  // read and clear requests, one word at a time
+  // request reads and clears one word at a time
   assign read_valid   = packer_busy && !issue_count[4];
   assign read_beam    = packer_beam;
   assign read_cell    = packer_cell;
@@ -158,9 +158,7 @@ module esp_readout (
   assign release_cell = packer_cell;
   assign packet_ready = packer_busy && word_count[4] && !packet_started;
 
-  // reply places, freed when a reply's last beat is accepted
-  assign rep_release = accepted && holds_reply_end;
-
+  // count reply places
   assign reply_places_next = reply_places
                            + {2'd0, rep_reserve}
                            - {2'd0, accepted && holds_reply_end};
@@ -198,7 +196,6 @@ module esp_readout (
 
   // choose the next packet
   // After a reset the no-operation packet goes first, once the clear ends.
-  // Readout and reply packets alternate while both wait.
   assign start_noop    = sending == SEND_NONE && noop_pending && !clearing;
   assign start_readout = sending == SEND_NONE && !noop_pending && packet_ready
                       && (!reply_ready || last_was_reply);
@@ -269,7 +266,7 @@ module esp_readout (
     end
   end
 
-  // output registers
+  // load the output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid     <= 1'b0;
@@ -290,12 +287,21 @@ module esp_readout (
     end
   end
 
-  // busy while a cell waits, is packed or is being sent
+  // report busy while a cell waits, is packed or is sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_busy <= 1'b1;
     end else begin
-      readout_busy <= queue_valid || packer_busy || m_axis_tvalid || noop_pending;
+      readout_busy <= queue_valid || packer_busy;
+    end
+  end
+
+  // free a reply place once its last beat is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_release <= 1'b0;
+    end else begin
+      rep_release <= accepted && holds_reply_end;
     end
   end
 

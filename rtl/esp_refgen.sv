@@ -57,7 +57,7 @@ module esp_refgen (
   logic        sin_negative;
   logic        cos_negative;
 
-  // Configuration access register
+  // Register the configuration access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
@@ -72,9 +72,9 @@ module esp_refgen (
     access_data  <= cfg_wdata;
   end
 
-  // Table port, header reads first
+  // Share the table port
   assign table_men  = ref_rd | access;
-  assign table_wen  = access & access_write & ~ref_rd;
+  assign table_wen  = access & access_write;
   assign table_ren  = ref_rd | (access & ~access_write);
   assign table_addr = ref_rd ? ref_addr : access_addr;
 
@@ -88,7 +88,7 @@ module esp_refgen (
     .dout (table_dout)
   );
 
-  // Read tracking
+  // Track reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_read <= 1'b0;
@@ -98,7 +98,7 @@ module esp_refgen (
     end else begin
       header_read <= ref_rd;
       header_word <= header_read;
-      config_read <= access & ~access_write & ~ref_rd;
+      config_read <= access & ~access_write;
       cfg_rvalid  <= config_read;
     end
   end
@@ -110,10 +110,10 @@ module esp_refgen (
 
   assign cfg_rdata = {32'd0, capture & {32{cfg_rvalid}}};
 
-  // Start values of the next pulse
-  // CHIRP_RATE is taken with the table word. A write to it is decoded no
-  // earlier than the end of cycle 5, because the echo's samples come before
-  // the next packet, so it still holds its value from the header decode.
+  // Hold the next pulse's start values
+  // CHIRP_RATE is taken with the table word in cycle 4. A write to it takes
+  // effect at the end of cycle 5 at the earliest, because the echo's samples
+  // come before the next packet.
   always_ff @(posedge clk) begin
     if (header_word) begin
       start_phase     <= capture[31:24];
@@ -122,7 +122,7 @@ module esp_refgen (
     end
   end
 
-  // Sample strobes to the generator
+  // Delay the sample strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step    <= 1'b0;
@@ -138,7 +138,7 @@ module esp_refgen (
     advance_first <= step_first;
   end
 
-  // Phase and frequency accumulators
+  // Accumulate phase and frequency
   // The phase is kept 2^14 ahead, so the rounded table index is its top
   // nine bits without an adder. The pulse keeps using start_rate, because
   // its last sample has left the accumulators two cycles before the next
@@ -155,7 +155,7 @@ module esp_refgen (
     end
   end
 
-  // Quadrant folding
+  // Fold the quadrant
   assign index       = phase[23:15];
   assign sin_address = index[7] ? ~index[6:0] : index[6:0];
   assign cos_address = index[7] ? index[6:0] : ~index[6:0];
@@ -170,7 +170,7 @@ module esp_refgen (
     .value   (cos_value)
   );
 
-  // Table lookup
+  // Look up the magnitudes
   always_ff @(posedge clk) begin
     sin_magnitude <= sin_value;
     cos_magnitude <= cos_value;
@@ -184,10 +184,13 @@ module esp_refgen (
     ref_cos <= cos_negative ? -cos_magnitude : cos_magnitude;
   end
 
-  // Header reads and configuration accesses never meet on the port
-  always_ff @(posedge clk) begin
-    assert (!(ref_rd && access))
-      else $error("reference table: header read and configuration access in one cycle");
+  // Check that header reads and accesses never meet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(ref_rd && access))
+        else $error("reference table: header read and configuration access in one cycle");
+    end
   end
 
 endmodule

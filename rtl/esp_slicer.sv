@@ -36,13 +36,6 @@ module esp_slicer #(
 
   localparam int POS_BITS = $clog2(FFT_POINTS);
 
-  typedef struct packed {
-    logic       beam;
-    logic [4:0] azimuth_cell;
-    logic       discard;
-    logic       error;
-  } tag_t;
-
   // table port
   logic        table_men;
   logic        table_wen;
@@ -51,36 +44,46 @@ module esp_slicer #(
   logic [63:0] table_din;
   logic [63:0] table_dout;
   logic [63:0] table_capture;
+  logic [4:1]  header_delay;
   logic        second_word;
   logic [6:0]  entry_addr;
   logic        cfg_hit;
 
   // reads in flight
-  logic        sampled_word0;
-  logic        sampled_word1;
   logic        sampled_cfg;
-  logic        output_word0;
-  logic        output_word1;
   logic        output_cfg;
   logic        fill_word0;
   logic        fill_word1;
 
   // tag queue
   logic [1:0]   pending_count;
-  tag_t         pending_tag [2];
+  logic         pending_beam [2];
+  logic [4:0]   pending_cell [2];
+  logic         pending_discard [2];
+  logic         pending_error [2];
   logic [127:0] pending_bounds [2];
   logic         active_valid;
-  tag_t         active_tag;
+  logic         active_beam;
+  logic [4:0]   active_cell;
+  logic         active_discard;
+  logic         active_error;
   logic [127:0] active_bounds;
   logic         pop;
   logic         pop_taken;
   logic [1:0]   kept_count;
   logic [1:0]   next_count;
-  tag_t         next_tag [2];
+  logic         newest;
+  logic         next_beam [2];
+  logic [4:0]   next_cell [2];
+  logic         next_discard [2];
+  logic         next_error [2];
   logic [127:0] next_bounds [2];
 
   // compare stage
-  tag_t              use_tag;
+  logic              use_beam;
+  logic [4:0]        use_cell;
+  logic              use_discard;
+  logic              use_error;
   logic [127:0]      use_bounds;
   logic              use_valid;
   logic [POS_BITS-1:0] bin_index;
@@ -88,26 +91,27 @@ module esp_slicer #(
   logic [15:0]       below;
   logic              compare_valid;
   logic              compare_first;
-  tag_t              compare_tag;
+  logic              compare_beam;
+  logic [4:0]        compare_cell;
+  logic              compare_discard;
+  logic              compare_error;
   logic [15:0]       compare_below;
   logic [19:0]       compare_power;
   logic [4:0]        boundary_count;
   logic              busy;
 
-  // table address and controls
+  // drive the table port
   assign cfg_hit = cfg_valid && cfg_target == 4'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_men   <= 1'b0;
-      table_wen   <= 1'b0;
-      table_ren   <= 1'b0;
-      second_word <= 1'b0;
+      table_men <= 1'b0;
+      table_wen <= 1'b0;
+      table_ren <= 1'b0;
     end else begin
-      table_men   <= hdr_valid || second_word || cfg_hit;
-      table_wen   <= cfg_hit && cfg_write;
-      table_ren   <= hdr_valid || second_word || (cfg_hit && !cfg_write);
-      second_word <= hdr_valid;
+      table_men <= hdr_valid || second_word || cfg_hit;
+      table_wen <= cfg_hit && cfg_write;
+      table_ren <= hdr_valid || second_word || (cfg_hit && !cfg_write);
     end
   end
 
@@ -145,31 +149,27 @@ module esp_slicer #(
   assign cfg_rdata = table_capture;
 
   // track reads to the capture register
+  // Word 0 of an entry reaches the capture register three cycles after
+  // hdr_valid and word 1 four cycles after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sampled_word0 <= 1'b0;
-      sampled_word1 <= 1'b0;
-      sampled_cfg   <= 1'b0;
-      output_word0  <= 1'b0;
-      output_word1  <= 1'b0;
-      output_cfg    <= 1'b0;
-      fill_word0    <= 1'b0;
-      fill_word1    <= 1'b0;
-      cfg_rvalid    <= 1'b0;
+      header_delay <= 4'd0;
+      sampled_cfg  <= 1'b0;
+      output_cfg   <= 1'b0;
+      cfg_rvalid   <= 1'b0;
     end else begin
-      sampled_word0 <= hdr_valid;
-      sampled_word1 <= second_word;
-      sampled_cfg   <= cfg_hit && !cfg_write;
-      output_word0  <= sampled_word0;
-      output_word1  <= sampled_word1;
-      output_cfg    <= sampled_cfg;
-      fill_word0    <= output_word0;
-      fill_word1    <= output_word1;
-      cfg_rvalid    <= output_cfg;
+      header_delay <= {header_delay[3:1], hdr_valid};
+      sampled_cfg  <= cfg_hit && !cfg_write;
+      output_cfg   <= sampled_cfg;
+      cfg_rvalid   <= output_cfg;
     end
   end
 
-  // queue bookkeeping
+  assign second_word = header_delay[1];
+  assign fill_word0  = header_delay[3];
+  assign fill_word1  = header_delay[4];
+
+  // count pending tags
   // A frame start with no pending tag leaves no tag active, so the frames
   // that the memory test left in the FFT are dropped.
   assign pop        = pwr_valid && pwr_pos == '0;
@@ -177,38 +177,50 @@ module esp_slicer #(
   assign kept_count = pending_count - {1'b0, pop_taken};
   assign next_count = kept_count + {1'b0, hdr_valid};
 
-  // next queue contents
+  // update the pending tags
+  // The end of an echo and its table words always belong to the newest
+  // tag, because headers arrive at least N cycles apart.
+  assign newest = kept_count[1];
+
   always_comb begin
-    next_tag[0]    = pending_tag[0];
-    next_tag[1]    = pending_tag[1];
-    next_bounds[0] = pending_bounds[0];
-    next_bounds[1] = pending_bounds[1];
+    for (int place = 0; place < 2; place++) begin
+      next_beam[place]    = pending_beam[place];
+      next_cell[place]    = pending_cell[place];
+      next_discard[place] = pending_discard[place];
+      next_error[place]   = pending_error[place];
+      next_bounds[place]  = pending_bounds[place];
+    end
 
     // shift on a frame start
     if (pop_taken) begin
-      next_tag[0]    = pending_tag[1];
-      next_bounds[0] = pending_bounds[1];
+      next_beam[0]    = pending_beam[1];
+      next_cell[0]    = pending_cell[1];
+      next_discard[0] = pending_discard[1];
+      next_error[0]   = pending_error[1];
+      next_bounds[0]  = pending_bounds[1];
     end
 
-    // error of the newest tag
-    if (end_valid && !hdr_valid && kept_count != 2'd0) begin
-      next_tag[kept_count[1]].error = end_error;
-    end
+    for (int place = 0; place < 2; place++) begin
+      // mark the newest tag at its end
+      if (end_valid && !hdr_valid && kept_count != 2'd0 && newest == 1'(place)) begin
+        next_error[place] = end_error;
+      end
 
-    // boundaries of the newest tag
-    if (fill_word0 && kept_count != 2'd0) begin
-      next_bounds[kept_count[1]][63:0] = table_capture;
-    end
-    if (fill_word1 && kept_count != 2'd0) begin
-      next_bounds[kept_count[1]][127:64] = table_capture;
-    end
+      // load its boundaries
+      if (fill_word0 && kept_count != 2'd0 && newest == 1'(place)) begin
+        next_bounds[place][63:0] = table_capture;
+      end
+      if (fill_word1 && kept_count != 2'd0 && newest == 1'(place)) begin
+        next_bounds[place][127:64] = table_capture;
+      end
 
-    // push a header
-    if (hdr_valid) begin
-      next_tag[kept_count[0]].beam    = hdr_beam;
-      next_tag[kept_count[0]].azimuth_cell = hdr_cell;
-      next_tag[kept_count[0]].discard = hdr_discard;
-      next_tag[kept_count[0]].error   = end_valid && end_error;
+      // push a header
+      if (hdr_valid && kept_count[0] == 1'(place)) begin
+        next_beam[place]    = hdr_beam;
+        next_cell[place]    = hdr_cell;
+        next_discard[place] = hdr_discard;
+        next_error[place]   = end_valid && end_error;
+      end
     end
   end
 
@@ -227,22 +239,31 @@ module esp_slicer #(
   end
 
   always_ff @(posedge clk) begin
-    pending_tag[0]    <= next_tag[0];
-    pending_tag[1]    <= next_tag[1];
-    pending_bounds[0] <= next_bounds[0];
-    pending_bounds[1] <= next_bounds[1];
+    for (int place = 0; place < 2; place++) begin
+      pending_beam[place]    <= next_beam[place];
+      pending_cell[place]    <= next_cell[place];
+      pending_discard[place] <= next_discard[place];
+      pending_error[place]   <= next_error[place];
+      pending_bounds[place]  <= next_bounds[place];
+    end
     if (pop) begin
-      active_tag    <= pending_tag[0];
-      active_bounds <= pending_bounds[0];
+      active_beam    <= pending_beam[0];
+      active_cell    <= pending_cell[0];
+      active_discard <= pending_discard[0];
+      active_error   <= pending_error[0];
+      active_bounds  <= pending_bounds[0];
     end
   end
 
   // choose the frame's tag
-  assign use_tag    = pop ? pending_tag[0] : active_tag;
-  assign use_bounds = pop ? pending_bounds[0] : active_bounds;
-  assign use_valid  = pop ? pop_taken : active_valid;
+  assign use_beam    = pop ? pending_beam[0] : active_beam;
+  assign use_cell    = pop ? pending_cell[0] : active_cell;
+  assign use_discard = pop ? pending_discard[0] : active_discard;
+  assign use_error   = pop ? pending_error[0] : active_error;
+  assign use_bounds  = pop ? pending_bounds[0] : active_bounds;
+  assign use_valid   = pop ? pop_taken : active_valid;
 
-  // bin index in boundary units
+  // scale the bin index to boundary units
   // A boundary B lies at or below bin k exactly when B does not exceed
   // k N/256 rounded down (k 256/N plus the low fill for small N).
   always_comb begin
@@ -277,8 +298,11 @@ module esp_slicer #(
   end
 
   always_ff @(posedge clk) begin
-    compare_first <= pop;
-    compare_tag   <= use_tag;
+    compare_first   <= pop;
+    compare_beam    <= use_beam;
+    compare_cell    <= use_cell;
+    compare_discard <= use_discard;
+    compare_error   <= use_error;
     compare_below <= below;
     compare_power <= pwr_value;
   end
@@ -301,19 +325,19 @@ module esp_slicer #(
 
   always_ff @(posedge clk) begin
     bin_first   <= compare_first;
-    bin_beam    <= compare_tag.beam;
-    bin_cell    <= compare_tag.azimuth_cell;
-    bin_discard <= compare_tag.discard;
-    bin_error   <= compare_tag.error;
+    bin_beam    <= compare_beam;
+    bin_cell    <= compare_cell;
+    bin_discard <= compare_discard;
+    bin_error   <= compare_error;
     bin_keep    <= boundary_count != 5'd0 && boundary_count != 5'd16;
     bin_slot    <= 4'(boundary_count - 5'd1);
     bin_power   <= compare_power;
   end
 
-  // idle when the last tag is a discard that has left the slicer
+  // report idle once the last tag is a discard that has left
   assign busy = hdr_valid
              || pending_count != 2'd0
-             || (active_valid && !active_tag.discard)
+             || (active_valid && !active_discard)
              || (compare_valid && compare_first)
              || (bin_valid && bin_first);
 

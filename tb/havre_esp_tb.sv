@@ -20,7 +20,6 @@ module havre_esp_tb;
   localparam logic [63:0] REPLY_HEADER_FIELDS = 64'hFF80_000F_0000_00FF;
 
   typedef enum int {
-    PHASE_START,
     PHASE_PLAY,
     PHASE_RESET,
     PHASE_OPEN,
@@ -88,7 +87,6 @@ module havre_esp_tb;
   phase_t      phase;
   int          line_index;
   int          progress_mark;
-  int          start_left;
   int          reset_left;
   int          release_cycle;
   int          drain_start;
@@ -106,6 +104,7 @@ module havre_esp_tb;
   int          echo_spacing_max;
   int          configs;
   int          stall_cycles;
+  logic        stall_reported;
 
   // output monitor
   logic [63:0] packet [PACKET_BEATS];
@@ -122,7 +121,27 @@ module havre_esp_tb;
   logic [63:0] hold_data;
   logic        hold_last;
 
+  // The clock reads its own period, so that it shares no variable with the cycle loop.
+  initial begin
+    real half_period;
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", half_period)) begin
+      half_period = 7.27;
+    end
+    half_period = half_period / 2.0;
+    if (half_period > 0.0) begin
+      forever begin
+        #(half_period) clk_core = ~clk_core;
+      end
+    end
+  end
+
+  // A failing workload run still reports its stalls, so that a stall shows as a figure.
   task automatic stop_run();
+    if (test_name == "workload" && !stall_reported) begin
+      stall_reported = 1'b1;
+      $display("FIGURE stall_cycles %0d", stall_cycles);
+    end
     $display("BENCH FAIL");
     $finish;
     wait (1'b0);
@@ -299,17 +318,14 @@ module havre_esp_tb;
         drive_idle();
         return;
       end
-      phase = PHASE_PLAY;
-    end
-
-    // settle the random start
-    if (phase == PHASE_START) begin
-      drive_idle();
-      start_left--;
-      if (start_left == 0) begin
-        phase = PHASE_PLAY;
+      if (cycle - release_cycle < CLEAR_CYCLES) begin
+        fail($sformatf("s_axis_tready high %0d cycles after reset %0d was released, before the %0d-cycle clear",
+                       cycle - release_cycle, resets, CLEAR_CYCLES));
       end
-      return;
+      input_open = 1'b1;
+      $display("reset %0d: input open at cycle %0d, %0d cycles after release",
+               resets, cycle, cycle - release_cycle);
+      phase = PHASE_PLAY;
     end
 
     if (phase != PHASE_PLAY) begin
@@ -462,17 +478,7 @@ module havre_esp_tb;
       if (s_axis_tready) begin
         fail("s_axis_tready high while rst_n is low");
       end
-    end else if (!input_open) begin
-      if (s_axis_tready) begin
-        if (cycle - release_cycle < CLEAR_CYCLES) begin
-          fail($sformatf("s_axis_tready high %0d cycles after reset %0d was released, before the %0d-cycle clear",
-                         cycle - release_cycle, resets, CLEAR_CYCLES));
-        end
-        input_open = 1'b1;
-        $display("reset %0d: input open at cycle %0d, %0d cycles after release",
-                 resets, cycle, cycle - release_cycle);
-      end
-    end else if (!s_axis_tready) begin
+    end else if (input_open && !s_axis_tready) begin
       if (s_axis_tvalid) begin
         stall_cycles++;
       end
@@ -538,6 +544,8 @@ module havre_esp_tb;
   task automatic report_figures();
     int spaced;
     real echo_cycles;
+    stall_reported = 1'b1;
+    $display("FIGURE stall_cycles %0d", stall_cycles);
     spaced = echoes - STEADY_SKIP - 1;
     if (spaced < 1) begin
       fail($sformatf("only %0d echoes, too few to measure the steady state after the first %0d",
@@ -550,12 +558,10 @@ module havre_esp_tb;
     end else begin
       $display("FIGURE echo_cycles %0.2f", echo_cycles);
     end
-    $display("FIGURE stall_cycles %0d", stall_cycles);
   endtask
 
   initial begin
     // quiet and idle ports
-    clk_core = 1'b0;
     rst_n = 1'b1;
     scan_mode = 1'b0;
     scan_en = 1'b0;
@@ -564,10 +570,9 @@ module havre_esp_tb;
 
     // bench state
     cycle = 0;
-    phase = PHASE_START;
+    phase = PHASE_PLAY;
     line_index = 0;
     progress_mark = 1;
-    start_left = 3;
     reset_left = 0;
     release_cycle = 0;
     drain_start = 0;
@@ -583,6 +588,7 @@ module havre_esp_tb;
     echo_spacing_max = 0;
     configs = 0;
     stall_cycles = 0;
+    stall_reported = 1'b0;
     packet_length = 0;
     output_packets = 0;
     opening_pending = 1'b0;
@@ -615,12 +621,18 @@ module havre_esp_tb;
     $display("run %s: %0d stimulus lines, %0d input cycles, %0d replies and %0d readouts expected, clock %0.3f ns",
              test_name, stim_end + 1, stim_beats, reply_total, readout_total, period_ns);
 
-    // start the clock
-    fork
-      forever begin
-        #(period_ns / 2.0) clk_core = ~clk_core;
-      end
-    join_none
+    // Power-up reset before the first rising edge, then three cycles out of
+    // reset. A register behind a closed clock gate sees no edge during the
+    // power-up reset when the synchronizer starts at zero, so the opening
+    // reset of the case follows once the synchronizer holds ones, and falls
+    // on every register whatever the start state was. No output is judged
+    // before that reset.
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk_core);
+    drive_cycle();
 
     // cycle loop
     forever begin
