@@ -57,8 +57,8 @@ module esp_fft_butterfly #(
     end
   endfunction
 
-  // Open the gate during reset as well, so that the counter sees its reset
-  // at a clock edge even where a simulator starts with the reset already low
+  // Open the gate during reset too, so that the counters on this clock are
+  // reset at a clock edge even in a simulator that starts with the reset low
   esp_clock_gate u_gate (
     .clk         (clk),
     .enable      (in_valid | ~rst_n),

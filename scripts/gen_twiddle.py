@@ -7,7 +7,6 @@ import pathlib
 
 BLOCKS = [8, 16, 32, 64, 128, 256, 512]
 POINTS = [128, 256, 512]
-PER_LINE = 8
 
 
 def round_half_up(value):
@@ -15,9 +14,8 @@ def round_half_up(value):
 
 
 def exponent(block, position):
-    half = block // 2
     quarter = block // 4
-    k1 = position // half
+    k1 = position // (block // 2)
     k2 = (position // quarter) % 2
     n3 = position % quarter
     return n3 * (k1 + 2 * k2)
@@ -33,7 +31,7 @@ def table(block):
     for position in range(block):
         step = exponent(block, position)
 
-        # Check that every frame size gives the same pair for this block
+        # Every frame size must give the same pair at this position
         pairs = set()
         for points in POINTS:
             if block <= points:
@@ -50,13 +48,12 @@ def literal(width, value):
     return f"{width}'sd{value}"
 
 
-def array(name, width, values):
-    lines = [f"      localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{"]
-    for start in range(0, len(values), PER_LINE):
-        chunk = ", ".join(literal(width, value) for value in values[start:start + PER_LINE])
-        tail = "," if start + PER_LINE < len(values) else ""
-        lines.append(f"        {chunk}{tail}")
-    lines.append("      };")
+def cases(entries):
+    bits = (len(entries) - 1).bit_length()
+    lines = ["        always_comb begin", "          case (position)"]
+    for position, (re, im) in enumerate(entries):
+        lines.append(f"            {bits}'d{position}: {{twiddle_re, twiddle_im}} = {{{literal(15, re)}, {literal(14, im)}}};")
+    lines += ["          endcase", "        end"]
     return lines
 
 
@@ -80,15 +77,11 @@ def main():
         "    case (BLOCK)",
     ]
     for block in BLOCKS:
-        print(f"gen_twiddle: block {block}")
         entries = table(block)
-        lines.append(f"    {block}: begin : block_{block}")
-        lines += array("RE", 15, [entry[0] for entry in entries])
-        lines += array("IM", 14, [entry[1] for entry in entries])
-        lines.append("")
-        lines.append("      assign twiddle_re = RE[position];")
-        lines.append("      assign twiddle_im = IM[position];")
-        lines.append("    end")
+        print(f"gen_twiddle: block {block}, {len(entries)} positions checked for N = {POINTS}")
+        lines.append(f"      {block}: begin : block_{block}")
+        lines += cases(entries)
+        lines.append("      end")
     lines += [
         "    endcase",
         "  endgenerate",
