@@ -5,7 +5,8 @@ Havre-ESP receives echoes and configuration packets from the receiver
 interface block on a 32-bit AXI4-Stream input and sends readout packets and
 configuration replies to the science data formatter on a 64-bit AXI4-Stream
 output. Every figure in this document is given for ``FFT_POINTS`` = N, which
-is 256 in the built design. A cycle is one period of ``clk_core``.
+is 128 in the built design, so an echo carries 128 samples and arrives at
+most once every 136 cycles. A cycle is one period of ``clk_core``.
 
 Ports
 -----
@@ -221,7 +222,7 @@ are ignored.
 ======= ============ ====== =======================================================
 Address Name         Access Contents
 ======= ============ ====== =======================================================
-0       ID           RO     0x4553_01LL, where LL is log2 N (0x45530108 for N = 256)
+0       ID           RO     0x4553_01LL, where LL is log2 N (0x45530107 for N = 128)
 1       CONTROL      RW     bit 0 MEMTEST: request the memory test
 2       STATUS       RO     bit 0 MEMTEST_ACTIVE, bit 1 MEMTEST_WAIT,
                             bit 2 CLEARING, bit 3 READOUT_BUSY

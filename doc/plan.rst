@@ -6,7 +6,9 @@ each radar echo into a power spectrum, adds every bin of the spectrum into
 one of 1,024 saturating sums chosen by beam, azimuth cell and slice, and
 sends each closed azimuth cell to the science data formatter. The block is
 hardened as one flat level, ``havre_esp``, on IHP SG13G2 with eight SRAM
-macros, and runs on one clock, ``clk_core``, at 137.5 MHz (7.27 ns). What is
+macros, and runs on one clock, ``clk_core``, at 137.5 MHz (7.27 ns). The FFT
+length ``FFT_POINTS`` is 128, set from the cell count of the first
+synthesis as described under Size. What is
 seen at the ports is specified in the Havre-ESP interface document, which
 this plan does not repeat.
 
@@ -230,3 +232,35 @@ Every flip-flop is a scan flip-flop in one of eight chains, balanced to
 within one flip-flop and stitched by placement. Scan shift runs at 25 MHz
 (the ``shift`` mode, clock ``clk_shift`` on port ``clk_core``) with
 ``scan_en`` and ``scan_mode`` high.
+
+Size
+----
+
+The requirements plan about 34,000 cells at N = 256 and accept N from 128
+to 512 after trial synthesis, with N set to bring the placed cells nearest
+34,000. The first synthesis of the full RTL, mapped for the slow corner,
+gave these counts (buffers and tie cells apart, as they do not scale with
+the function):
+
+================ ========= =========
+Unit             N = 256   N = 128
+================ ========= =========
+esp_fft          31,717    29,322
+esp_mixer        7,186     7,186
+esp_accum        6,985     6,985
+esp_readout      3,570     3,570
+esp_slicer       2,582     2,465
+esp_power        2,294     2,292
+esp_refgen       1,813     1,813
+esp_parser       1,518     1,492
+top and reset    587       587
+buffers and ties 3,368     3,285
+total            61,620    58,974
+================ ========= =========
+
+Both lengths lie far above the estimate, so N = 128, the nearer one, was
+set. The three twiddle multipliers and the mixer, which the specified
+arithmetic needs at any N, take most of the cells, so the count falls by
+only 4%. The run record of the sizing gives the details. The cells and the
+die are larger than planned, and the die is sized from this synthesis at
+52% starting utilization.

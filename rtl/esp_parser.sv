@@ -1,6 +1,6 @@
 // Packet parser and configuration decoder
 module esp_parser #(
-  parameter int FFT_POINTS = 256
+  parameter int FFT_POINTS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Power detector
 module esp_power #(
-  parameter int FFT_POINTS = 256
+  parameter int FFT_POINTS = 128
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

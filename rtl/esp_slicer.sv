@@ -1,6 +1,6 @@
 // Slice mapper
 module esp_slicer #(
-  parameter int FFT_POINTS = 256
+  parameter int FFT_POINTS = 128
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

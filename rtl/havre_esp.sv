@@ -1,6 +1,6 @@
 // Havre-ESP echo slice processor
 module havre_esp #(
-  parameter int FFT_POINTS = 256
+  parameter int FFT_POINTS = 128
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -23,7 +23,7 @@ from model.packets import (REG_CHIRP_RATE, REG_CONTROL, REG_ECHO_DROPS, REG_ECHO
 from model.timing import AmbiguousTiming  # noqa: E402
 
 GENERATOR = "tests/gen_cases.py"
-POINTS = 256
+POINTS = 128
 PERIOD = POINTS + 8
 PHASE_MASK = (1 << 24) - 1
 RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush"]
