@@ -56,7 +56,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=memtest",
-      "+test=flush"
+      "+test=flush",
+      "+test=queue"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.casefile import write_case  # noqa: E402
-from model.havre_esp import Drive, End, Reset, run_case  # noqa: E402
+from model.havre_esp import CaseResult, Drive, End, Reset, Segment, run_case, split_segments  # noqa: E402
 from model.packets import (REG_CHIRP_RATE, REG_CONTROL, REG_ECHO_DROPS, REG_ECHO_ERRORS,  # noqa: E402
                            REG_ID, REG_OVERRUNS, REG_PACKET_DROPS, REG_REPLY_DROPS, REG_STATUS,
                            TARGET_BANK0, TARGET_REFERENCE, TARGET_REGISTERS, TARGET_RING_HALF,
@@ -26,7 +26,7 @@ GENERATOR = "tests/gen_cases.py"
 POINTS = 128
 PERIOD = POINTS + 8
 PHASE_MASK = (1 << 24) - 1
-RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush"]
+RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush", "queue"]
 
 
 def azimuth_of(cell, step_in_cell=0, offset=0):
@@ -769,6 +769,79 @@ def build_flush(builder):
     builder.end()
 
 
+def readouts_settled(builder):
+    """Cycle by which every readout closed so far has certainly left, with the output free from here on."""
+    segments = split_segments(builder.ops + [End()])
+    segment = Segment(len(segments) - 1, segments[-1], False, POINTS, 1, CaseResult())
+    segment.run()
+    return max((entry.sent_last for entry in segment.entries), default=builder.cycle)
+
+
+def build_queue(builder):
+    rng = builder.rng
+    opening(builder)
+
+    # Read back every CHIRP_RATE bit
+    for value in (0xFFAAAAAA, 0x00555555, 0x5A000000):
+        builder.write_register(REG_CHIRP_RATE, value)
+        builder.read_register(REG_CHIRP_RATE)
+        builder.idle(20)
+    builder.fill_tables()
+
+    def echo(cycle, beam, cell):
+        azimuth = azimuth_of(cell, rng.randrange(2), rng.randrange(1024))
+        builder.echo_at(cycle, beam, azimuth, tones=[tone(rng.randrange(POINTS), 600.0 + 40 * cell)], noise=30.0)
+
+    def fill(order, rate, reads=0):
+        """Hold the output while every echo closes a cell, then release it."""
+        builder.write_register(REG_CHIRP_RATE, rate)
+        builder.idle(20)
+        cycle = builder.cycle + 8
+        length = (len(order) + 1) * PERIOD + 400
+        builder.stall(builder.cycle, length)
+        release = builder.cycle + length
+        for index, (beam, cell) in enumerate(order):
+            echo(cycle, beam, cell)
+            if index == 12:
+                builder.read_register(REG_STATUS)
+            elif index > 12:
+                for _ in range(reads):
+                    builder.read_register(REG_ID)
+            cycle += PERIOD
+        builder.echo_at(cycle, 0, 0, discard=True)
+        builder.idle_until(release)
+
+    # Fill the readout queue to all 64 places
+    # Both beams sweep every cell, so the first close goes to the packer and the next 63 wait. Cell 0 of
+    # beam 0 leaves the waiting set once the packer has read it, so it can close again and take a place too.
+    # The reads in the gaps overflow the reply queue well past 128 drops.
+    first_order = [(index % 2, index // 2) for index in range(64)] + [(0, 0)]
+    fill(first_order, 0xD5A3C7, reads=3)
+
+    # Close cells while the queue drains, reopening cells that have left the queue
+    # These extra gaps put most of the closes in the cycle in which the packer takes the next cell, as
+    # simulated on the present RTL. Other gaps still give a valid case, with fewer such meetings.
+    delays = [0, 0, 65, 77, 13, 112, 166, 33, 81, 112, 6]
+    cycle = builder.cycle + 300
+    for index, (beam, cell) in enumerate(first_order[1:11]):
+        cycle += delays[index]
+        echo(cycle, beam, cell)
+        cycle += PERIOD
+    builder.echo_at(cycle + delays[-1], 1, 0, discard=True)
+    builder.idle_until(readouts_settled(builder) + 40)
+
+    # Refill so that every place takes the complement of its first cell
+    # Cell 31 of beam 1 goes to the packer first and closes again later. An echo that overruns the
+    # waiting cell 5 of beam 1 makes that close, so that the discard echo adds only cell 0 of beam 0.
+    beam0 = [(0, cell) for cell in range(31, -1, -1)]
+    beam1 = [(1, cell) for cell in range(31, -1, -1)] + [(1, 31), (1, 5)]
+    second_order = [pair for both in zip(beam1, beam0) for pair in both] + beam1[32:]
+    fill(second_order, 0x2A5C38)
+    builder.idle_until(readouts_settled(builder) + 40)
+    builder.final_reads(gap=100)
+    builder.end()
+
+
 BUILDERS = {
     "workload": build_workload,
     "hazard": build_hazard,
@@ -777,6 +850,7 @@ BUILDERS = {
     "errors": build_errors,
     "memtest": build_memtest,
     "flush": build_flush,
+    "queue": build_queue,
 }
 
 

@@ -222,6 +222,27 @@ def test_ambiguous_reads_are_refused():
         run_case(ops)
 
 
+def test_chirp_rate_keeps_24_bits():
+    ops = drive_packets([write_packet(0, 3, 0xFFAAAAAA), read_packet(0, 3),
+                         write_packet(0, 3, 0x00555555), read_packet(0, 3)]) + [End()]
+    assert [reply[1] for reply in run_case(ops).replies] == [0xAAAAAA, 0x555555]
+
+
+def test_released_cell_queues_again():
+    # Cell 0 stops waiting once the packer has read it, although its packet is held
+    bounds = slice_words([0] + [255] * 15)
+    tables = [write_packet(1, 0, reference_word(0, 0)), write_packet(1, 4, reference_word(0, 0)),
+              write_packet(2, 0, bounds[0]), write_packet(2, 1, bounds[1]),
+              write_packet(2, 4, bounds[0]), write_packet(2, 5, bounds[1])]
+    echoes = [echo_packet(0, 0x0000, [(1024, 0)] * 256), echo_packet(0, 0x0800, [(512, 0)] * 256),
+              echo_packet(0, 0x0000, [(256, 0)] * 256), echo_packet(0, 0, [(0, 0)] * 256, discard=True)]
+    ops = drive_packets(tables) + drive_packets(echoes, ready=False)[2:] + [End()]
+    result = run_case(ops)
+    assert [(packet[0] >> 32) & 0x1F for packet in result.readouts] == [0, 1, 0]
+    assert [packet[8] >> 32 for packet in result.readouts] == [1, 1, 1]
+    assert result.readouts[0][1] != result.readouts[2][1]
+
+
 def test_sums_and_counters_saturate():
     segment = Segment(0, [], False, 256, 1, CaseResult())
     segment.open_cells[0] = 3
