@@ -1,0 +1,76 @@
+Bench, coverage and mutants
+===========================
+
+The sign-off command ran the bench, coverage and mutant checks on the RTL
+at commit de4c3cf (``signoff run signoff/havre_esp.toml --only
+bench,coverage,mutants``), with FFT_POINTS = 128.
+
+.. code-block:: text
+
+   PASS  bench        11 of 11 items passed, 15 s
+   PASS  coverage     3 of 3 items passed, 19 s
+   PASS  mutants      2 of 2 items passed, 167 s
+           note: survivor 110 (control): rtl/esp_fft_butterfly.sv:69: u_fft.stage[2].u_butterfly.out_valid is never reset
+   figures: bench_stall_cycles=0 bench_echo_cycles=136
+
+========================= ========
+Figure                    Value
+========================= ========
+bench runs                8
+lines covered             99.5%
+branches covered          99.2%
+mutants caught, all       30 of 30
+mutants caught, control   19 of 20
+echo period (workload)    136 cycles
+input stalls (workload)   0
+RTL simulation, all runs  0.84 s
+========================= ========
+
+How the bench got here
+----------------------
+
+The first integrated bench failed every run from a start state of zeros.
+A register behind a closed clock gate sees no edge during a reset that is
+already low at power-up when the reset synchronizer also starts at zero,
+so the FFT's position counters kept their start values. The FFT's clock
+gates now open while reset is low, and the bench lets the synchronizer
+leave its power-up state before the case's first reset. Every run now
+passes from zero, random and all-ones starts.
+
+The reset run then showed a read of CHIRP_RATE returning the value of a
+write that followed it in the stream. The parser now stores register
+writes one cycle later, and the specification states that configuration
+packets take effect in stream order.
+
+The first mutant draw left seven survivors, five in the accumulator's
+64-place readout queue, one on a CHIRP_RATE bit and one on an FFT valid
+flag. The ``queue`` run fills the queue to all 64 places with the output
+stalled, drains it while new closes meet pops in one cycle, refills it
+with the complement cells, and covers every CHIRP_RATE bit. It catches the
+first six.
+
+Survivors that no legal input reaches
+-------------------------------------
+
+Mutant 110 removes the reset of ``out_valid`` in FFT stage 2. That
+register loads the previous stage's valid flag, which its own reset holds
+at zero, at every clock edge, and the internal reset spans at least one
+rising edge for any reset of the 2-cycle minimum length. From that edge on
+the state equals the original's, so only a reset pulse shorter than the
+specification allows, in scan mode, could show it.
+
+A draw with ``--seed 2`` left five survivors. Three are missing resets of
+the same kind (``u_power.pwr_valid``, ``u_parser.register_store``,
+``u_accum.overrun``), each loaded from a source held at zero during reset.
+One inverts bit 11 of the sine table's flat index, which Verilator cuts to
+11 bits and so reads the right word; a four-state simulator would show an
+unknown. One delays the memory-test grant by up to 16 cycles, which stays
+inside the specification's 200-cycle bound. These are listed, not caught.
+
+Not covered
+-----------
+
+The saturation of the 32-bit sums and of the 16-bit counters other than
+REPLY_DROPS is not reached from the ports in a run of this length (a sum
+needs over 30,000 echoes), so only the model's unit tests cover those
+rules.
