@@ -1,0 +1,47 @@
+# Havre-ESP functional mode
+
+# Core clock
+create_clock -name clk_core -period 7.27 [get_ports clk_core]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Scan is off in functional mode, so the clock gates follow their enables and the reset goes through the synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/havre_esp_ports.sdc
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Input stream from the receiver interface block
+set s_axis_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -max 2.9 $s_axis_inputs
+set_input_delay {*}$outside -min 0.0 $s_axis_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# Output stream to the science data formatter
+set m_axis_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$outside -max 3.6 $m_axis_outputs
+set_output_delay {*}$outside -min 0.0 $m_axis_outputs
+set_input_delay {*}$outside -max 3.6 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
+
+# Scan ports carry no data in this mode. They get the output stream's budget so that every endpoint stays constrained.
+set_input_delay {*}$outside -max 3.6 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan controls are static in every mode and held here by case analysis, so they get no outside delay. The flow frees them, and the delay then bounds their buffer trees.
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_mode scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
+
+# Reset
+set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# rst_n asserts asynchronously and is released by u_reset_sync, so its path needs a length bound of one period, not a hold check.
+set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

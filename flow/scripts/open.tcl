@@ -1,0 +1,131 @@
+# Stage setup
+
+set_thread_count 8
+
+# Read both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# Read the previous stage
+puts "stage: reading $::env(STAGE_INPUT)"
+read_db $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Read the constraints, stopping on any name that matches nothing
+with_output_to_variable sdc_messages {
+  read_sdc $::env(FLOW_SDC)
+}
+puts -nonewline $sdc_messages
+if {[regexp {WARNING|ERROR} $sdc_messages]} {
+  error "stage: $::env(FLOW_SDC) does not read cleanly"
+}
+
+# Free the scan controls, so that repair also sees the scan paths at the functional period
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Stop on endpoints without a constraint, apart from those named in allowed
+proc check_constrained {allowed} {
+  with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints
+  }
+  set missing {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name] || [string match {\[WARNING*} $name]} {
+      continue
+    }
+    set known 0
+    foreach pattern $allowed {
+      if {[string match $pattern $name]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      lappend missing $name
+    }
+  }
+  puts "stage: [llength $missing] unconstrained endpoints outside ([join $allowed {, }])"
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 19] "\n"]
+    error "stage: unconstrained endpoints"
+  }
+}
+
+# Write the stage database
+proc write_stage {} {
+  puts "stage: writing $::env(STAGE_OUTPUT)"
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# Count cells by unit, the first level of the instance name, with ties, buffers and cells added since synthesis apart
+proc count_cells {path synthesized} {
+  array set count {}
+  array set area {}
+  set units {}
+  set kinds {cells logic flops ties buffers added}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock]} {
+      continue
+    }
+    set unit [lindex [split [$inst getName] /] 0]
+    if {$unit eq [$inst getName]} {
+      set unit "(top)"
+    }
+    regsub -all {\\?\[[0-9]+\\?\]} $unit {[*]} unit
+    if {[string match sg13g2_tie* $master_name]} {
+      set kind ties
+    } elseif {[dict size $synthesized] && ![dict exists $synthesized [$inst getName]]} {
+      set kind added
+    } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+      set kind buffers
+    } elseif {[$master isSequential]} {
+      set kind flops
+    } else {
+      set kind logic
+    }
+    if {$unit ni $units} {
+      lappend units $unit
+      foreach name $kinds {
+        set count($unit,$name) 0
+      }
+      set area($unit) 0.0
+    }
+    incr count($unit,$kind)
+    incr count($unit,cells)
+    set area($unit) [expr {$area($unit) + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set channel [open $path w]
+  puts $channel [format "%-24s %8s %8s %8s %8s %8s %8s %12s" unit {*}$kinds area_um2]
+  foreach name $kinds {
+    set total($name) 0
+  }
+  set total_area 0.0
+  foreach unit [lsort $units] {
+    set row {}
+    foreach name $kinds {
+      lappend row $count($unit,$name)
+      incr total($name) $count($unit,$name)
+    }
+    set total_area [expr {$total_area + $area($unit)}]
+    puts $channel [format "%-24s %8d %8d %8d %8d %8d %8d %12.0f" $unit {*}$row $area($unit)]
+  }
+  set row {}
+  foreach name $kinds {
+    lappend row $total($name)
+  }
+  puts $channel [format "%-24s %8d %8d %8d %8d %8d %8d %12.0f" total {*}$row $total_area]
+  close $channel
+  puts "stage: cell counts in $path"
+  puts [exec cat $path]
+}

@@ -1,0 +1,171 @@
+# Placement
+
+source flow/scripts/open.tcl
+source flow/settings/place.tcl
+source flow/settings/scan.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-$max_routing_layer
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+
+# Note the cells that synthesis made, to count repair cells apart
+set synthesized {}
+foreach inst [$block getInsts] {
+  dict set synthesized [$inst getName] 1
+}
+
+# Place globally
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+set flop_count [llength $flops]
+puts "place: $flop_count scan flip-flops in $scan_chains chains"
+
+# Cut the flops into bands of equal count from the south, one band a chain
+set flops [lsort -real -index 2 $flops]
+set band_start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band_size [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains ? 1 : 0)}]
+  set band [lrange $flops $band_start [expr {$band_start + $band_size - 1}]]
+  incr band_start $band_size
+
+  # Run through the band in four strips, east and back west, so the chain starts and ends near the scan pins
+  set ordered {}
+  set strip_size [expr {int(ceil($band_size / 4.0))}]
+  for {set strip 0} {$strip < 4} {incr strip} {
+    set members [lrange $band [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
+    set members [lsort -real -index 1 $members]
+    if {$strip % 2} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+  }
+
+  # Keep the synchronizer's first stage off the chain end
+  set last [lindex $ordered end 0]
+  if {[string match $scan_never_last [$last getName]]} {
+    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  # Connect scan_in, each Q to the next SCD, and the last Q to scan_out
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$input_port eq "NULL" || $output_port eq "NULL"} {
+    error "place: chain $chain has no scan ports"
+  }
+  set net [$input_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input_port connect $net
+  }
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
+    [$inst findITerm SCD] connect $net
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $net
+    }
+  }
+  set old_net [$output_port getNet]
+  $output_port connect $net
+  if {$old_net ne "NULL" && $old_net ne $net} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts [format "place: chain %d has %d flip-flops, first %s, last %s" $chain [llength $ordered] \
+    [[lindex $ordered 0 0] getName] [[lindex $ordered end 0] getName]]
+}
+
+# Share each tie cell among at most eight nearby loads; repair_tie_fanout gives every load its own
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {$x / 20000}] $x $y]
+    }
+  }
+  set loads [lsort -integer -index 3 [lsort -integer -index 2 $loads]]
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    incr tie_count
+    set tie [odb::dbInst_create $block $master "tie_$tie_count"]
+    set tie_net [odb::dbNet_create $block "tie_net_$tie_count"]
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    foreach load $group {
+      [lindex $load 0] connect $tie_net
+    }
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "place: $tie_count tie cells, each with at most eight loads"
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Repair setup paths
+estimate_parasitics -placement
+puts "place: before setup repair"
+report_worst_slack -max
+report_tns -max
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+
+# Legalize
+global_connect
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+check_constrained {}
+estimate_parasitics -placement
+puts "place: after detailed placement"
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage

@@ -1,0 +1,18 @@
+# Placement settings
+
+set place_density 0.60
+set max_routing_layer Metal5
+
+# Path classes for the placement report, each a title and the arguments that select its paths
+set path_classes {
+  "all paths" {list}
+  "SRAM read into capture registers" {list -from [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]}
+  "accumulate loop" {list -from [get_cells -hierarchical {*g_bank*read_register* *g_bank*bypass*}] -to [get_cells -hierarchical {*g_bank*bypass*}]}
+  "input stream" {list -from [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]}
+  "input ready" {list -to [get_ports s_axis_tready]}
+  "output stream" {list -to [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]}
+  "output ready" {list -from [get_ports m_axis_tready]}
+  "mixer multiplier" {list -to [get_cells -hierarchical {u_mixer/*}]}
+  "twiddle multipliers" {list -to [get_cells -hierarchical {*u_twiddle/*}]}
+  "scan enable" {list -from [get_ports scan_en]}
+}
