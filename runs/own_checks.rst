@@ -1,0 +1,144 @@
+Own checks: first runs and faulty inputs
+========================================
+
+The project's own checks are five scripts in ``scripts/``, and
+``make own-checks`` (from ``scripts/checks.mk``) runs them all and fails if
+any of them fails. They were run on the RTL at commit de4c3cf, on the
+placed database that the flow had written at that time (61,744 placed
+cells, 6,402 scan flip-flops, 8 macros), and on small layouts. Each was
+then run on inputs with a deliberate fault. The faulty inputs are not
+committed, and the table below says how each was made.
+
+The clock report needs a built clock tree, which the flow did not yet
+have. A trial tree was therefore built on a copy of the placed database in
+a session of its own (``clock_tree_synthesis`` with sg13g2_buf_2, _4 and _8,
+a root of sg13g2_buf_16, clusters of 8 and 100 um between buffers). That
+trial tree is not part of the flow. It serves only to run the report and
+the scan simulation behind a real tree.
+
+Results
+-------
+
+================ ========================================= ===============================================================
+Check            Input                                     Result
+================ ========================================= ===============================================================
+scan-sim         placed database                           passed: 8 chains of 800 and 801 flip-flops, 1,057 bits each
+                                                           out unchanged after exactly the chain length, 105 s
+scan-sim         placed database with the trial tree       passed, as above, 106 s
+four-state       RTL                                       passed: no control output unknown in 1,537 cycles, with one
+                                                           no-operation packet, 3 replies and a readout sent
+clock-report     placed database                           failed: no clock tree
+clock-report     trial tree, slow corner                   failed: register skew 0.364 ns, and the SRAMs are clocked
+                                                           0.003 to 0.210 ns after the register mean, not before it
+clock-report     trial tree, fast corner                   failed: the SRAMs are clocked 0.009 to 0.100 ns late
+tm2              the placed DEF with its grid, streamed    passed: no TopMetal2 shape
+                 through the kit's layer map
+utilization      floorplan and placed databases            passed: 52.01% at the floorplan and 56.92% placed
+================ ========================================= ===============================================================
+
+.. code-block:: text
+
+   clock_report: slow  registers insertion min 1.603 mean 1.874 max 1.966 ns, skew 0.364 ns
+   clock_report: slow  SRAMs     insertion min 1.877 mean 1.985 max 2.084 ns, lead on the register mean -0.210 to -0.003 ns
+   clock_report: fast  registers insertion min 0.698 mean 0.816 max 0.858 ns, skew 0.160 ns
+   clock_report: fast  SRAMs     insertion min 0.824 mean 0.871 max 0.915 ns, lead on the register mean -0.100 to -0.009 ns
+
+A later placed database (61,736 placed cells) passed scan-sim,
+four-state and utilization (56.91%) under ``make own-checks`` with every
+default, while clock-report and tm2 failed because the flow had written no
+``build/flow/6_cts.odb`` and no ``build/flow/6_final.gds``.
+
+The trial tree fails as expected, because nothing in a stock tree clocks
+the SRAMs early. With a scratch limits file that allows a lag, the same
+report passed, which shows its passing branch.
+
+Faulty inputs
+-------------
+
+Every faulty input below ended with exit status 1.
+
+============ ========================================================= ==========================================================
+Check        Fault                                                     What the check printed
+============ ========================================================= ==========================================================
+scan-sim     netlist with the SCD of chain 3's 401st flip-flop on a    ``chain 3 stops after 400 flip-flops`` and
+             tie-low net                                               ``400 scan flip-flops are on no chain``
+scan-sim     netlist with the SCD nets of chain 1's 201st and chain    ``chain 1 ends at scan_out[5] after 400 flip-flops`` and
+             5's 601st flip-flop exchanged                             ``chain 5 ends at scan_out[1] after 1201 flip-flops``
+scan-sim     netlist with the SCE of chain 6's 301st flip-flop on a    ``FAIL chain 6, 800 flip-flops: 1057 of 1057 bits wrong
+             tie-low net                                               after 800 cycles (1057 unknown)``
+scan-sim     netlist with the names of chain 0's last flip-flop and    ``chain 0 ends on the reset synchronizer's first stage
+             u_reset_sync/meta exchanged                               u_reset_sync/meta$_DFF_PN0_``
+four-state   RTL copy without the reset of m_axis_tvalid               ``FAIL cycle 1 (mid-cycle): ... m_axis_tvalid=x``, unknown
+                                                                       at 9 checks
+four-state   RTL copy without the reset of the readout's ``sending``   ``packets out: 0 no-operation, 0 replies, 0 readouts``
+four-state   RTL copy with an unpacked array parameter in              ``Icarus rejects .../esp_reset_sync.sv: line 9: sorry:
+             esp_reset_sync.sv                                         unpacked array parameters are not supported yet.``
+clock-report placed database, ideal clocks                             ``no clock tree ... clk_core reaches 6416 pins through no
+                                                                       buffer``
+tm2          two TopMetal2 lines 6 um wide and 100 um long, 3 um       ``FAIL 2 TopMetal2 shapes`` and ``FAIL TM2.bR: 1 place``,
+             apart                                                     ``space 3.000 um``
+tm2          one TopMetal2 shape                                       ``FAIL 1 TopMetal2 shape``, TM2.bR ok
+utilization  floorplan copy with a core 10% narrower                   ``floorplan utilization 57.78% outside 51.0% to 53.0%``
+                                                                       and ``the placed core differs from the floorplan's``
+============ ========================================================= ==========================================================
+
+TM2.bR was also tried at its limits. Lines exactly 5 um wide, a parallel
+run of exactly 50 um and lines 6 um apart passed it, while a run of
+50.5 um and a U-shaped line with 3 um between its arms failed it. A missing
+database or GDS fails each check with its name.
+
+Causes and fixes
+----------------
+
+The kit's flip-flop models have no delay, so in Icarus a flip-flop behind a
+deeper branch of the tree can take its neighbour's new value. On the trial
+tree, chains 2 to 5 came out 11 to 49 cycles short, and every bit matched
+at the shorter length. The script now wraps each scan flip-flop so that its
+outputs change 0.1 ns after the edge, and all chains then shift at their
+full length.
+
+With four clocked cycles before the reset, the RTL copy without the reset
+of m_axis_tvalid passed. RTL ``if`` and ``case`` treat an unknown condition
+as false, so the register had settled to 0 before the reset came. The bench
+now asserts the reset 1 ns after the start, before any clock edge, and the
+copy fails.
+
+Icarus 13 reports every concatenation as unknown under ``$isunknown``, so
+the first run of the good RTL failed at every check. The bench now tests
+each output alone.
+
+KLayout's separation check shields by default, and the wide parts, which
+lie inside the metal they are measured against, hid every pair. The check
+now measures without shielding.
+
+============================================== ========================== ==========================
+Case                                           Before                     After
+============================================== ========================== ==========================
+scan-sim on the trial tree, chains 2 to 5      11 to 49 cycles short      exact length, passed
+four-state, reset of m_axis_tvalid removed     passed                     failed, unknown at 9 checks
+four-state, good RTL                           failed at every check      passed
+tm2, 6 um lines 3 um apart                     TM2.bR ok                  TM2.bR failed, 1 place
+============================================== ========================== ==========================
+
+Not checked
+-----------
+
+The clock report has not run on a tree that the flow built, since the
+flow has no clock tree stage yet. Its skew and insertion limits in
+``scripts/check_limits.tcl`` are not yet stated in the plan, which gives
+only the SRAM lead of a few hundred picoseconds. The spread of the port
+registers' clock arrivals is not reported, because the sign-off clock
+check judges it.
+
+The TopMetal2 check has not run on a GDS of the block, which does not
+exist yet. The streamed DEF holds the grid, pins and cell outlines, not the
+cells' own layout.
+
+The four-state simulation runs on RTL only. A lost reset whose unknown
+value an RTL ``if`` or ``case`` absorbs can pass its unknown check, as the
+copy without the reset of ``sending`` showed. That copy was caught only
+because it stopped all output.
+
+The scan simulation has no delays, so it shows the chains' connections
+and the shift function but not shift timing, and capture is not simulated.
+It has not run on a routed netlist.

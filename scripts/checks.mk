@@ -1,0 +1,49 @@
+# Project's own checks
+
+CHECK_THREADS ?= 4
+CHECK_WORK ?= build/checks
+PYTHON_EXE ?= python3
+
+# Inputs, each from the flow's build folder unless given
+SCAN_DB ?= build/flow/5_place.odb
+CLOCK_DB ?= build/flow/6_cts.odb
+CLOCK_SPEF ?=
+TM2_GDS ?= build/flow/6_final.gds
+UTIL_FLOORPLAN_DB ?= build/flow/2_floorplan.odb
+UTIL_PLACED_DB ?= build/flow/5_place.odb
+
+OWN_CHECKS := scan-sim four-state clock-report tm2 utilization
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+scan-sim:
+	scripts/scan_shift_sim $(SCAN_DB) --work $(CHECK_WORK)/scan_sim
+
+four-state:
+	scripts/four_state_sim --work $(CHECK_WORK)/four_state
+
+# One session for each corner, so that latencies of the two never mix
+clock-report:
+	@status=0; \
+	for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+tm2:
+	$(PYTHON_EXE) scripts/check_tm2.py $(TM2_GDS)
+
+utilization:
+	UTIL_FLOORPLAN_DB=$(UTIL_FLOORPLAN_DB) UTIL_PLACED_DB=$(UTIL_PLACED_DB) \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/utilization.tcl
+
+# Run every check, then fail if any did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: running $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "own-checks: PASSED"
