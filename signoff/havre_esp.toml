@@ -45,3 +45,22 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer so that the chains see the pin; rst_n is held inactive while shifting"
+
+# Budgets in the modes that the specification leaves open, as the SDC gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
