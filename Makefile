@@ -84,7 +84,104 @@ $(FLOW_REPORTS)/place_paths.rpt: $(SUMS)/report.md5
 # Floorplan check on the placed database, or on CHECK_DB
 CHECK_DB ?= $(FLOW_BUILD)/5_place.odb
 check-floorplan: $(if $(filter $(FLOW_BUILD)/5_place.odb,$(CHECK_DB)),$(FLOW_BUILD)/5_place.odb)
-	CHECK_DB=$(CHECK_DB) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/orfs $(SUMS) $(LOGS) $(FLOW_REPORTS)
+
+# Continuous integration: model tests, function checks, the flow through
+# placement, the floorplan check and the early sign-off run on the placed
+# database
+CI_BUILD ?= build/ci
+.PHONY: check model-tests function-checks early-checks
+check: model-tests function-checks check-floorplan early-checks
+
+model-tests:
+	python3 -m pytest -q tests
+
+function-checks:
+	signoff run signoff/havre_esp.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+
+early-checks: $(FLOW_BUILD)/5_place.odb
+	signoff run signoff/havre_esp.toml --early $(FLOW_BUILD)/5_place.odb --out $(CI_BUILD)/early
+
+# Clock tree, routing and the final views
+.PHONY: cts route final gds signoff
+cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/7_route.odb
+final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
+gds: $(HANDOFF)/final.gds
+
+HANDOFF ?= build/havre_esp
+cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
+route_INPUTS := $(STAGE_COMMON) flow/scripts/route.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
+final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
+
+$(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
+$(SUMS)/route.md5: $(FLOW_BUILD)/6_cts.odb
+$(SUMS)/final.md5: $(FLOW_BUILD)/7_route.odb
+
+$(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
+	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
+
+$(FLOW_BUILD)/7_route.odb: $(SUMS)/route.md5
+	$(call run_stage,route,$(FLOW_BUILD)/6_cts.odb,$@)
+
+$(FLOW_BUILD)/8_final.odb: export FINAL_DEF = $(FLOW_BUILD)/8_final.def
+$(FLOW_BUILD)/8_final.odb: export FINAL_VERILOG = $(FLOW_BUILD)/8_final.v
+$(FLOW_BUILD)/8_final.odb: $(SUMS)/final.md5
+	$(call run_stage,final,$(FLOW_BUILD)/7_route.odb,$@)
+
+# Hand-off files that sign-off reads
+$(HANDOFF)/synth.v: $(FLOW_BUILD)/1_synth.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/final.odb: $(FLOW_BUILD)/8_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+	cp $(FLOW_BUILD)/8_final.v $(HANDOFF)/final.v
+	cp $(FLOW_BUILD)/8_final.def $(HANDOFF)/final.def
+
+# Stream the GDS with KLayout from the DEF's own folder, since the layer file finds its LEFs relative to the DEF
+PYTHON_EXE ?= python3
+GDS_WORK := $(FLOW_BUILD)/gds
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+KLAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(HANDOFF)/final.gds: $(FLOW_BUILD)/8_final.odb
+	@mkdir -p $(GDS_WORK) $(HANDOFF)
+	cp $(FLOW_BUILD)/8_final.def $(GDS_WORK)/havre_esp.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(abspath $(GDS_WORK))/havre_esp.lyt --lef-files $(KLAYOUT_LEFS) \
+	  --reference-dir $(abspath $(GDS_WORK)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(GDS_WORK) && QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=havre_esp -rd in_def=havre_esp.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=havre_esp.gds -rd tech_file=havre_esp.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(abspath $(LOGS))/8_gds.log
+	@if grep -q "WARNING.*LEF\|[Nn]o such file" $(LOGS)/8_gds.log; then echo "gds: KLayout missed a LEF or a file"; exit 1; fi
+	$(PYTHON_EXE) scripts/check_tm2.py $(GDS_WORK)/havre_esp.gds
+	cp $(GDS_WORK)/havre_esp.gds $@
+
+# Own checks on the final layout
+SCAN_DB ?= $(FLOW_BUILD)/8_final.odb
+CLOCK_DB ?= $(FLOW_BUILD)/8_final.odb
+TM2_GDS ?= $(HANDOFF)/final.gds
+include scripts/checks.mk
+
+# Full sign-off from a clean checkout
+SIGNOFF_OUT ?= build/signoff/full
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	@status=0; \
+	signoff run signoff/havre_esp.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Picture of the routed layout for the README, written from the final database
+.PHONY: picture
+picture: $(HANDOFF)/final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(HANDOFF)/final.odb PICTURE_PNG=doc/images/havre_esp_routed.png \
+	  openroad -no_init -exit flow/scripts/picture.tcl

@@ -5,8 +5,9 @@ create_clock -name clk_core -period 7.27 [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-# Scan is off in functional mode, so the clock gates follow their enables and the reset goes through the synchronizer.
+# Hold scan_mode low in functional mode, so that the reset goes through u_reset_sync.
 set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low in functional mode, so that the clock gates follow their enables and the flip-flops take D.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/havre_esp_ports.sdc
@@ -42,6 +43,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# rst_n asserts asynchronously and is released by u_reset_sync, so its path needs a length bound of one period, not a hold check.
+# Bound rst_n to one period, because it asserts asynchronously and u_reset_sync times its release.
 set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
+# Drop the hold check on rst_n for the same reason; the bound above still applies.
 set_false_path -hold -from [get_ports rst_n]

@@ -5,8 +5,9 @@ create_clock -name clk_shift -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_shift]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_shift]
 
-# Shifting holds scan_mode and scan_en high, so every clock gate is open and the reset pin bypasses the synchronizer.
+# Hold scan_mode high while shifting, so that rst_n bypasses u_reset_sync.
 set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en high while shifting, so that every clock gate is open and the flip-flops take SCD.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/havre_esp_ports.sdc
@@ -36,6 +37,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# rst_n is asynchronous and reaches every flip-flop through the scan bypass, so its path gets the functional period as a length bound and no hold check.
+# Bound rst_n to one functional period, because it is asynchronous and reaches every flip-flop through the scan bypass.
 set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
+# Drop the hold check on rst_n for the same reason; the bound above still applies.
 set_false_path -hold -from [get_ports rst_n]

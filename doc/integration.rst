@@ -7,7 +7,7 @@ formatter, with both neighbors' stream ports running along one chip-level
 channel below its south edge. This note gives what you need to place the
 block, connect its pins and power, and read its views into the chip.
 
-The figures below come from the run ``r01`` described under ``runs/``. The
+The figures below come from the run ``r04`` described under ``runs/``. The
 outline is derived from the synthesized area and will be fixed at RTL
 freeze, so the coordinates can still move until then. The pin order and
 the edges will not.
@@ -18,8 +18,8 @@ Outline
 ============== =================================================
 Item           Value
 ============== =================================================
-Die            2072.64 x 1440.18 um, origin at the lower left
-Core           (10.08, 11.34) to (2062.56, 1428.84) um
+Die            2041.44 x 1421.28 um, origin at the lower left
+Core           (10.08, 11.34) to (2031.36, 1409.94) um
 Orientation    R0, south edge at y = 0
 Macros         eight SRAMs, all inside the core, none on the south edge
 ============== =================================================
@@ -35,8 +35,8 @@ pins are on Metal3 at the west edge. Pins in one group stand 3.36 um apart.
 Group               Edge   Order                    First pin      Last pin
 =================== ====== ======================== ============== =========================
 input stream        south  west to east, see below  x = 305.76 um  x = 420.00 um
-output stream       south  west to east, see below  x = 1599.36 um x = 1821.12 um
-clock, reset, scan  west   south to north           y = 151.20 um  y = 215.04 um
+output stream       south  west to east, see below  x = 1569.12 um x = 1790.88 um
+clock, reset, scan  west   south to north           y = 141.12 um  y = 204.96 um
 =================== ====== ======================== ============== =========================
 
 The input stream lies in the west half of the south edge, under the
@@ -67,15 +67,15 @@ to chain 7.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 6 um wide, running the
-full core height from y = 10.71 um to y = 1429.47 um. There are 27 of each
-net.
+The block's supply pins are its TopMetal1 straps, 3 um wide, running the
+full core height from about y = 10.7 um to y = 1410.6 um. There are 53 VDD
+straps and 54 VSS straps.
 
 ===== ================================ ========
 Net   Strap centres                    Pitch
 ===== ================================ ========
-VDD   x = 85.68 um, then every 75.6 um 75.6 um
-VSS   x = 47.88 um, then every 75.6 um 75.6 um
+VDD   x = 38.43 um, then every 37.8 um 37.8 um
+VSS   x = 19.53 um, then every 37.8 um 37.8 um
 ===== ================================ ========
 
 The block uses no TopMetal2, so you can run the chip's TopMetal2 grid over
@@ -124,3 +124,14 @@ The block has eight scan chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, balanced to within one flip-flop. Shift with ``scan_mode``
 and ``scan_en`` high. ``scan_mode`` also lets ``rst_n`` reach the
 flip-flops directly, without the synchronizer.
+
+Views
+-----
+
+To read the block in you need its LEF, GDS, gate netlist, slow and fast
+Liberty models and SDC, and the pin order above. The flow in this
+repository runs, so far, from synthesis to detailed placement
+(``make synth``, ``floorplan``, ``pdn``, ``scan`` and ``place``, with
+``make check-floorplan`` for the floorplan's rules). It writes the placed
+database and the synthesized netlist under ``build/flow/``, but not yet the
+routed views, so the LEF, GDS and Liberty models are still to come.

@@ -6,6 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 set via_boxes {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "pdn: no supply net $net_name"
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
