@@ -35,15 +35,15 @@ at the slow corner (1.08 V, 125 C) with ideal clocks, 5% derates and
 | output stream | 3.6 ns outside the block | worst slack +2.588 ns; `m_axis_tready` into the load enables +0.697 ns | r04 |
 | accumulate loop | one cycle | worst slack +1.325 ns after placement | r04 |
 | modes | functional, and scan shift at 25 MHz | both constrained; early sign-off run passes lock, constrained, exceptions, sdc | commit e1b714b |
-| scan | full scan, 8 balanced chains | 8 chains of 800 and 801 flip-flops; a pattern flushes through each | runs/own_checks.rst |
+| scan | full scan, 8 balanced chains | 8 chains of 800 and 801 flip-flops; a pattern flushes through each | record "Own checks: first runs and faulty inputs" |
 | utilization | 52% at the start | 52.01% at the floorplan, 56.9% placed | r04 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r04 |
 | static IR drop | 3% per rail | 1.66% VDD, 0.98% VSS (OpenROAD default activity, an estimate) | r04 |
-| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | runs/bench.rst, commit de4c3cf |
-| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, asserted on every pulse | runs/bench.rst |
-| bit-exact results | all runs against the model, hazard run on RTL and routed netlist | 8 runs pass on the RTL; routed netlist not yet built | runs/bench.rst |
-| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; mutants 30 of 30 and 19 of 20 | runs/bench.rst |
-| size | about 34,000 cells | 61,736 placed cells with FFT_POINTS = 128 | runs/sizing.rst, r04 |
+| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | record "Bench, coverage and mutants", commit de4c3cf |
+| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, asserted on every pulse | record "Bench, coverage and mutants" |
+| bit-exact results | all runs against the model, hazard run on RTL and routed netlist | 8 runs pass on the RTL; routed netlist not yet built | record "Bench, coverage and mutants" |
+| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; mutants 30 of 30 and 19 of 20 | record "Bench, coverage and mutants" |
+| size | about 34,000 cells | 61,736 placed cells with FFT_POINTS = 128 | record "Sizing: FFT_POINTS from the first synthesis", r04 |
 | sign-off | SIGNOFF PASS at every corner and mode | not run yet | |
 
 ## Open items
@@ -57,17 +57,20 @@ at the slow corner (1.08 V, 125 C) with ideal clocks, 5% derates and
 - The placed cell count is 1.8 times the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
-  input within the specification reaches them (runs/bench.rst).
+  input within the specification reaches them (record "Bench, coverage and mutants").
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | the design plan: units, interfaces, pipeline, memories, clocks, floorplan and sizes |
-| doc/interface.rst | ports, packets, registers, arithmetic and the outcome wherever requests meet |
-| doc/integration.rst | pin order, views and what the chip needs to read the block in |
-| doc/design_review.rst | the review findings, their fixes and the runs that cover them |
-| runs/ | the runs table (runs/runs.csv) and a record of each run that decided something |
+| Havre-ESP design plan | units, unit interfaces, pipeline, memories, clocks and sizes |
+| Havre-ESP floorplan | outline, macros, channels, pins and power grid, derived from the synthesized area |
+| Havre-ESP interface | ports, packets, registers, arithmetic and the outcome wherever requests meet |
+| Havre-ESP integration notes | pin order, views and what the chip needs to read the block in |
+| Design review | the review findings, their fixes and the runs that cover them |
+| run records | the runs table and a record of each run that decided something, under runs/ |
+
+The documents are in doc/ as reStructuredText.
 
 ## Tools
 
