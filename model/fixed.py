@@ -1,4 +1,4 @@
-# Fixed-point helpers
+# Fixed-point arithmetic
 
 
 def round_shift(value, shift):
