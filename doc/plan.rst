@@ -210,6 +210,19 @@ accumulator takes the bypass registers for updates one and two cycles
 apart, and the readout clears a word one cycle or more after it has read
 it.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. The reference table and the two FFT
+delay lines stand in the west column above the parser, the reference
+generator and the mixer, which sit at the input stream pins. The four
+accumulator banks and the slice table stand in the east column above the
+readout packer at the output stream pins. Each macro is unrotated, with its
+pin edge over its own channel, and the centre holds the later FFT stages,
+the power detector and the slice mapper. The outline, the macro places,
+the channels, the pins and the power grid are derived in the Havre-ESP
+floorplan document.
+
 Clocks, reset and scan
 ----------------------
 
