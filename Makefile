@@ -32,7 +32,7 @@ synth_INPUTS := $(DESIGN_CONFIG) flow/config.mk design.json $(VERILOG_FILES)
 floorplan_INPUTS := $(STAGE_COMMON) flow/scripts/floorplan.tcl flow/scripts/check_macros.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/1_synth.odb
 pdn_INPUTS := $(STAGE_COMMON) flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 scan_INPUTS := $(STAGE_COMMON) flow/scripts/scan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/3_pdn.odb
-place_INPUTS := $(STAGE_COMMON) flow/scripts/place.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_BUILD)/4_scan.odb
+place_INPUTS := $(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_BUILD)/4_scan.odb
 report_INPUTS := $(STAGE_COMMON) flow/scripts/report_place.tcl flow/settings/place.tcl $(FLOW_BUILD)/5_place.odb
 
 $(SUMS)/floorplan.md5: $(FLOW_BUILD)/1_synth.odb
@@ -107,12 +107,12 @@ early-checks: $(FLOW_BUILD)/5_place.odb
 
 # Clock tree, routing and the final views
 .PHONY: cts route final gds signoff
+HANDOFF ?= build/havre_esp
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
 final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
-HANDOFF ?= build/havre_esp
 cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/route.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
@@ -159,7 +159,7 @@ $(HANDOFF)/final.gds: $(FLOW_BUILD)/8_final.odb
 	cd $(GDS_WORK) && QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=havre_esp -rd in_def=havre_esp.def \
 	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=havre_esp.gds -rd tech_file=havre_esp.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(abspath $(LOGS))/8_gds.log
-	@if grep -q "WARNING.*LEF\|[Nn]o such file" $(LOGS)/8_gds.log; then echo "gds: KLayout missed a LEF or a file"; exit 1; fi
+	@if grep -qi "not found\|cannot open\|no such file\|\[ERROR\]" $(LOGS)/8_gds.log; then echo "gds: KLayout missed a file or a cell"; exit 1; fi
 	$(PYTHON_EXE) scripts/check_tm2.py $(GDS_WORK)/havre_esp.gds
 	cp $(GDS_WORK)/havre_esp.gds $@
 

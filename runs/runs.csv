@@ -5,3 +5,7 @@ r03,2026-12-25,de4c3cf,detailed placement,0.194,0.00,not read,4561,not run,28270
 r04,2026-12-25,de4c3cf,detailed placement,0.132,0.00,-0.55,4141,not run,2827001
 r05,2026-12-25,de4c3cf,detailed placement,0.403,0.00,not read,5487,not run,2827001
 r06,2026-12-25,de4c3cf,detailed placement,-0.95,-7.42,not read,28647,not run,2827001
+r07a,2026-12-25,e1b714b with working-tree edits,detailed placement (inclusive bank fences),0.02,0.00,not run,5091,not run,2827001
+r07b,2026-12-25,e1b714b with working-tree edits,detailed placement (P1 with tie cut and column corridor),-0.49,-1.28,not run,9418,not run,2827001
+r07c,2026-12-25,e1b714b with working-tree edits,detailed placement (P2 with channel buffers),-1.31,-262.30,not run,11663,not run,2827001
+r08,2026-12-25,e1b714b with working-tree edits,detailed routing (first round of three; still running),-1.69,-102.53,-0.08,10876,42240 after the first round,2827001

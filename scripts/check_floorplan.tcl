@@ -149,18 +149,17 @@ foreach inst $macros {
   }
 }
 
-# Columns stand a corridor away from their core edges, stacked from the south, each macro above a channel of at least 80 um
+# Columns stand against their core edges, stacked from the south, each macro above a channel of at least 80 um
 foreach side {west east} {
   set below [$core yMin]
   set previous ""
   foreach inst [dict get $columns $side] {
     set box [$inst getBBox]
-    set gap [expr {round($column_gap * 1000)}]
-    if {$side eq "west" && [$box xMin] - [$core xMin] != $gap} {
-      fail "$side column: [$inst getName] is not $column_gap um from the core's west edge"
+    if {$side eq "west" && [$box xMin] != [$core xMin]} {
+      fail "$side column: [$inst getName] is not against the core's west edge"
     }
-    if {$side eq "east" && abs([$core xMax] - [$box xMax] - $gap) > 480} {
-      fail "$side column: [$inst getName] is not $column_gap um from the core's east edge"
+    if {$side eq "east" && [$core xMax] - [$box xMax] > 480} {
+      fail "$side column: [$inst getName] is not against the core's east edge"
     }
     set channel [microns [expr {[$box yMin] - $below}]]
     if {$channel >= 80.0} {

@@ -3,10 +3,14 @@ include = "signoff/havre_esp.limits.toml"
 design = "design.json"
 patience = 4
 
+# hand-off folder; another one can be named with -D handoff=NAME
+[vars]
+handoff = "havre_esp"
+
 [files]
-synth = "build/havre_esp/synth.v"
-odb = "build/havre_esp/final.odb"
-gds = "build/havre_esp/final.gds"
+synth = "build/$handoff/synth.v"
+odb = "build/$handoff/final.odb"
+gds = "build/$handoff/final.gds"
 
 # functional mode
 [[mode]]

@@ -89,13 +89,13 @@ proc size_of {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Stack the east column down from the core top, each macro above its channel and clear of the east edge
+# Stack the east column down from the core top, each macro above its channel
 set east_y {}
 set top $core_ury
 foreach inst [lreverse $east_macros] {
   lassign [size_of $inst] width height
   set y [expr {$core_lly + [snap_down [expr {$top - $height - $core_lly}] $row_height]}]
-  set x [expr {$core_llx + [snap_down [expr {$core_urx - $column_gap - $width - $core_llx}] $site_width]}]
+  set x [expr {$core_llx + [snap_down [expr {$core_urx - $width - $core_llx}] $site_width]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   set east_y [linsert $east_y 0 $y]
   set top [expr {$y - $channel_height}]
@@ -106,9 +106,9 @@ if {$south_band < $channel_height} {
   error "floorplan: the core is too short for the east column"
 }
 
-# Align the west column with the lowest east macros, pins level with theirs, clear of the west edge
+# Align the west column with the lowest east macros, pins level with theirs
 foreach inst $west_macros y [lrange $east_y 0 [expr {[llength $west_macros] - 1}]] {
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_llx + $column_gap}] $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation R0 -exact
 }
 
 # Fix the macros and check that they are legal

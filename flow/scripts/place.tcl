@@ -1,8 +1,10 @@
 # Placement
 
 source flow/scripts/open.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
+source flow/scripts/fences.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-$max_routing_layer
@@ -144,6 +146,64 @@ foreach inst [$block getInsts] {
 }
 puts "place: $tie_count tie cells, each with at most eight loads"
 
+
+# Fence each bank's datapath into the channel under its own pins. The fence is inclusive, so that other cells may stay in the
+# channel; an exclusive fence pushed them into a heap at the channel mouths.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set east_macros {}
+foreach entry $east_column {
+  lassign $entry pattern master_name
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [$inst getName]]} {
+      lappend east_macros $inst
+    }
+  }
+}
+foreach fence $bank_fences {
+  lassign $fence index pattern
+  set bank [lindex $east_macros $index]
+  set box [$bank getBBox]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set y2 [expr {[$box yMin] - round($halo_pin_edge * $dbu)}]
+  if {$index == 0} {
+    set y1 [expr {$y2 - round($channel_height * $dbu)}]
+  } else {
+    set y1 [expr {[[[lindex $east_macros [expr {$index - 1}]] getBBox] yMax] + round($halo_side * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block "bank${index}_channel"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region "bank${index}_datapath"]
+  set members 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp -- $pattern [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $group addInst $inst
+    incr members
+    set new_x [expr {min(max($x, $x1), $x2 - $width)}]
+    set new_y [expr {min(max($y, $y1), $y2 - $height)}]
+    if {$new_x != $x || $new_y != $y} {
+      incr moved
+      $inst setLocation $new_x $new_y
+    }
+  }
+  puts [format "place: %d cells fenced under %s, %d moved into its channel" $members [$bank getName] $moved]
+}
+
+# Legalize the fenced cells before repair
+detailed_placement -max_displacement {800 400}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -154,6 +214,9 @@ puts "place: before setup repair"
 report_worst_slack -max
 report_tns -max
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+
+# Keep new cells in the fence they stand in
+puts "place: [join_fences [expr {round($halo_pin_edge * $dbu)}]] new cells joined the fence they stand in"
 
 # Legalize
 global_connect

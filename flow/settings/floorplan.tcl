@@ -11,9 +11,6 @@ set channel_height 100.0
 set halo_side 5.0
 set halo_pin_edge 10.0
 
-# Leave a corridor between each column and its core edge, so that nets between the channels of one column can pass either end of its macros
-set column_gap 40.32
-
 # Macro columns from the south, each entry an instance name expression and a master
 set west_column {
   {^u_refgen/                          RM_IHPSG13_1P_256x32_c2_bm_bist}

@@ -1,0 +1,21 @@
+# Clock tree settings
+
+# Tree cells; the Liberty fanout limit of 8 holds on clock nets too
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+
+# The SRAM clock pins are hung on a tree net that leads the mean register arrival by this much at the slow corner (ns)
+set sram_clock_lead 0.30
+
+# Tap choice: each um from the SRAM clock pin to the tap's driver counts as this much lead error (ns)
+set sram_tap_cost_per_um 0.0005
+
+# Leaf nets already carry eight sinks, so only nets with fewer loads may take the SRAM pins
+set sram_tap_max_loads 5
+
+# Repair margins (ns)
+set setup_margin 0.05
+set hold_margin 0.10
