@@ -5,10 +5,10 @@ This run took placement P1 of ``r07`` through the new stages: the clock
 tree (``flow/scripts/cts.tcl``), routing (``flow/scripts/route.tcl``) and
 the final views (``flow/scripts/final.tcl`` and the GDS rule of the
 Makefile). It was run stage by stage from scratch databases under
-build/, not by ``make final``, because the placement came from a trial
-copy of the placement script (now ``flow/scripts/place.tcl``) on the
-``r04`` floorplan, without the ``column_gap`` corridor that the working
-tree's floorplan settings hold.
+build/, not by ``make final``. The placement came from a trial copy of the
+placement script on the ``r04`` floorplan; commit f45b144 holds that
+script as ``flow/scripts/place.tcl`` and the ``r04`` floorplan, but the
+committed route stage is the full one, which did not finish here.
 
 Clock tree
 ----------

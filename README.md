@@ -29,8 +29,9 @@ at the slow corner (1.08 V, 125 C) with ideal clocks, 5% derates and
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst slack +0.132 ns after placement; -1.03 ns at global routing before repair | r04, commit de4c3cf |
-| hold | met at the fast corner | not judged yet (no clock tree) | |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst slack +0.132 ns after placement (r04); +0.02 ns with the bank fences now committed (r07, try P1); -0.13 ns after the clock tree and repair, placement parasitics (r08); -1.69 ns at global routing, unrepaired (r08) | r04, r07, r08 |
+| hold | met at the fast corner | +0.08 ns after the clock tree and hold repair, placement parasitics; not yet extracted | r08 |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.20 to 0.26 ns ahead of the mean register arrival at slow | r08 |
 | input stream | 2.9 ns outside the block | worst slack +2.945 ns after placement | r04 |
 | output stream | 3.6 ns outside the block | worst slack +2.588 ns; `m_axis_tready` into the load enables +0.697 ns | r04 |
 | accumulate loop | one cycle | worst slack +1.325 ns after placement | r04 |
@@ -48,12 +49,21 @@ at the slow corner (1.08 V, 125 C) with ideal clocks, 5% derates and
 
 ## Open items
 
-- Global routing of the placed database overflows (4,141 at r04), mostly in
-  the channels under the east column's macros. Placement density 0.50 and
-  bank fences made it worse (runs r05 and r06).
-- Clock tree, hold repair with the SRAM input hold cells, routing, antenna
-  repair, GDS, the full sign-off run and gate-level simulation of the
-  routed netlist have not been run in the committed flow.
+- Global routing overflows in the east column, where nets between the
+  bank channels must cross the banks (4,141 at r04; 10,876 with three
+  rip-up rounds at r08). Run r07 traces the cause to placement repair's
+  fanout trees and shared tie cells that serve loads on both sides of a
+  bank. The committed placement fences each bank's datapath into its own
+  channel; the fix of the crossing nets is still open.
+- Detailed routing of r08 was stopped after its first round with 42,240
+  violations, so there is no routed database, GDS, routed picture or
+  sign-off run of a routed layout yet; `signoff/pending` lists routing,
+  antenna, slack and the register clock spread (0.578 ns against 0.30 ns).
+- A sign-off run on the clock-tree database passed lock, design, size,
+  structure, grid, placement, macros, bench, crossings, coverage, equiv
+  and gatesim (synthesized and clock-tree netlists); its timing, routing,
+  antenna, LVS, power and drop checks need wires. RTL freeze is not
+  declared yet.
 - The placed cell count is 1.8 times the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
