@@ -29,10 +29,10 @@ place-report: $(FLOW_REPORTS)/place_paths.rpt
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGE_COMMON := $(DESIGN_CONFIG) flow/config.mk flow/scripts/open.tcl $(SDC_FILES)
 synth_INPUTS := $(DESIGN_CONFIG) flow/config.mk design.json $(VERILOG_FILES)
-floorplan_INPUTS := $(STAGE_COMMON) flow/scripts/floorplan.tcl flow/scripts/check_macros.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/1_synth.odb
+floorplan_INPUTS := $(STAGE_COMMON) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/check_macros.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/1_synth.odb
 pdn_INPUTS := $(STAGE_COMMON) flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 scan_INPUTS := $(STAGE_COMMON) flow/scripts/scan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/3_pdn.odb
-place_INPUTS := $(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_BUILD)/4_scan.odb
+place_INPUTS := $(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/macros.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/scan.tcl $(FLOW_BUILD)/4_scan.odb
 report_INPUTS := $(STAGE_COMMON) flow/scripts/report_place.tcl flow/settings/place.tcl $(FLOW_BUILD)/5_place.odb
 
 $(SUMS)/floorplan.md5: $(FLOW_BUILD)/1_synth.odb
@@ -106,26 +106,32 @@ early-checks: $(FLOW_BUILD)/5_place.odb
 	signoff run signoff/havre_esp.toml --early $(FLOW_BUILD)/5_place.odb --out $(CI_BUILD)/early
 
 # Clock tree, routing and the final views
-.PHONY: cts route final gds signoff
+.PHONY: cts groute route final gds signoff
 HANDOFF ?= build/havre_esp
 cts: $(FLOW_BUILD)/6_cts.odb
+groute: $(FLOW_BUILD)/7_1_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
 final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
 cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
-route_INPUTS := $(STAGE_COMMON) flow/scripts/route.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
+groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
+route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
 final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
-$(SUMS)/route.md5: $(FLOW_BUILD)/6_cts.odb
+$(SUMS)/groute.md5: $(FLOW_BUILD)/6_cts.odb
+$(SUMS)/route.md5: $(FLOW_BUILD)/7_1_groute.odb
 $(SUMS)/final.md5: $(FLOW_BUILD)/7_route.odb
 
 $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
 	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
 
+$(FLOW_BUILD)/7_1_groute.odb: $(SUMS)/groute.md5
+	$(call run_stage,groute,$(FLOW_BUILD)/6_cts.odb,$@)
+
 $(FLOW_BUILD)/7_route.odb: $(SUMS)/route.md5
-	$(call run_stage,route,$(FLOW_BUILD)/6_cts.odb,$@)
+	$(call run_stage,droute,$(FLOW_BUILD)/7_1_groute.odb,$@)
 
 $(FLOW_BUILD)/8_final.odb: export FINAL_DEF = $(FLOW_BUILD)/8_final.def
 $(FLOW_BUILD)/8_final.odb: export FINAL_VERILOG = $(FLOW_BUILD)/8_final.v
@@ -162,6 +168,9 @@ $(HANDOFF)/final.gds: $(FLOW_BUILD)/8_final.odb
 	@if grep -qi "not found\|cannot open\|no such file\|\[ERROR\]" $(LOGS)/8_gds.log; then echo "gds: KLayout missed a file or a cell"; exit 1; fi
 	$(PYTHON_EXE) scripts/check_tm2.py $(GDS_WORK)/havre_esp.gds
 	cp $(GDS_WORK)/havre_esp.gds $@
+
+# Views for chip integration (make handoff)
+include scripts/handoff.mk
 
 # Own checks on the final layout
 SCAN_DB ?= $(FLOW_BUILD)/8_final.odb

@@ -1,13 +1,14 @@
 Havre-ESP floorplan
 ===================
 
-The block is a rectangle with two columns of SRAMs standing against its
-west and east core edges and an open centre between them. Data enters at
-the south-west, climbs the west column through the FFT delay lines,
-crosses the centre and descends the east column through the accumulator
-banks to the output pins at the south-east. Every figure here comes from
-run ``r04`` under ``runs/``, and the flow's own settings are in
-``flow/settings/``.
+The block is a rectangle with a row of three SRAMs along its north edge,
+the reference table in its south-west corner and the four accumulator
+banks in two islands east of the centre. Every macro turns its pin edge
+to open core. Data enters at the south-west, passes the reference table
+and the mixer, runs north and east through the FFT under the delay lines,
+and ends in the banks and the readout packer, which sit over the output
+pins at the south. Every figure here comes from run ``r09`` under
+``runs/``, and the flow's own settings are in ``flow/settings/``.
 
 Outline
 -------
@@ -32,67 +33,81 @@ cells and macros                                    1,470,195
 core at 52%                                         2,827,298
 =================================== =============== ============
 
-The core keeps the plan's aspect ratio of 1950 to 1350. Its height is
-rounded to whole rows of 3.78 um and its width to whole sites of 0.48 um,
-which gives 370 rows by 4,211 sites:
+The core is as wide as the north row: the two delay lines and the slice
+table, 2,190.14 um together, with 30 um between neighbours. Its height
+then follows from the area, rounded to whole rows of 3.78 um, and its
+width is rounded up to whole sites of 0.48 um:
 
 ============ ===================== =================
 Item         Size (um)             Note
 ============ ===================== =================
-core         2021.28 x 1398.60     52.01% utilized
-die          2041.44 x 1421.28     core inset by 10.08 um (21 sites) and 11.34 um (3 rows)
+core         2250.24 x 1254.96     52.06% utilized
+die          2270.40 x 1277.64     core inset by 10.08 um (21 sites) and 11.34 um (3 rows)
 ============ ===================== =================
 
 The plan expected about 1,950 x 1,350 um for 0.64 mm2 of cells. Synthesis
-of the 128-point FFT gives 0.75 mm2, most of the difference in the FFT, so
-the core is 3.6% wider and taller than that estimate.
+of the 128-point FFT gives 0.75 mm2, most of the difference in the FFT.
+The outline was first drawn at the plan's aspect ratio with the macros in
+two columns (runs ``r04`` to ``r08``). Its stacked channels could not be
+routed, and the present layout replaced it in ``r09``.
 
 Macros
 ------
 
 The scripts find each macro by its master and its instance path, and place
-it unrotated (R0), so its Metal2 signal pins face south into its own
-channel. The east column is stacked down from the core's north edge with
-the slice table on top and bank 3 to bank 0 below it. Each gap is at
-least 100 um, rounded down to the row grid. The west column takes the
-heights of the three lowest east macros, so that the channels of both
-columns line up across the centre.
+it unrotated (R0) or mirrored about the x axis (MX). The signal pins of
+every SRAM lie on one long edge on Metal2, the south edge of the master,
+and Metal1 to Metal4 are blocked over the whole macro. Only Metal5, which
+runs east to west, crosses a macro, so a net can pass a macro from south to
+north only at its ends. The floorplan therefore keeps every pin edge on
+open core, at least 80 um from a core edge or another macro, and leaves no
+channel that is closed at one end.
 
-========================= ======= ============ ============ ===============
-Macro                     Column  x (um)       y (um)       Channel below (um)
-========================= ======= ============ ============ ===============
-reference table           west    10.08        336.42       325.08
-FFT delay line N/2        west    10.08        574.56       119.36
-FFT delay line N/4        west    10.08        812.70       101.17
-accumulator bank 0        east    1328.16      336.42       325.08
-accumulator bank 1        east    1328.16      574.56       101.17
-accumulator bank 2        east    1328.16      812.70       101.17
-accumulator bank 3        east    1328.16      1050.84      101.17
-slice table               east    1246.56      1288.98      101.17
-========================= ======= ============ ============ ===============
+========================= ====== ============ ============ ==================
+Macro                     Orient x (um)       y (um)       Pins face
+========================= ====== ============ ============ ==================
+FFT delay line N/2        R0     10.08        1126.44      south
+FFT delay line N/4        R0     742.56       1126.44      south
+slice table               R0     1475.52      1145.34      south
+reference table           MX     10.08        11.34        north
+accumulator bank 0        R0     694.56       430.92       south
+accumulator bank 1        MX     694.56       567.89       north
+accumulator bank 2        R0     1477.44      430.92       south
+accumulator bank 3        MX     1477.44      567.89       north
+========================= ====== ============ ============ ==================
 
-The band of 325 um under the lowest macros holds the parser, reference
-generator and mixer on the west side and the readout packer on the east
-side, each next to its stream pins. Above the N/4 delay line the west
-column leaves 460 um open, which joins the centre. The centre is 615 um
-wide between the columns and holds the FFT stages after the two delay
-lines, the power detector and the slice mapper.
+The north row stands against the north edge, with the N/2 delay line at
+the west end, the slice table at the east end and the N/4 delay line
+spread between them. The row holds no pins on its north side, so nothing
+needs to reach behind it.
 
-Every macro has a hard placement keep-out of 5 um on its west, east and
-north sides and 10 um along its pin edge, which leaves the router room to
-reach the pins. The channels carry no density limit of their own. In a
-trial floorplan with partial blockages at 60% density over the channels,
-the detailed placer ran for over 12 minutes without finishing, so the
-channels are kept by the macro spacing and the keep-outs alone.
+The banks stand back to back in pairs, so that each island of two banks
+has pins on both long edges and no channel of its own. The islands are
+centred between the south edge and the north row, which leaves about
+300 um of open core above and below them for the bank datapaths, the
+accumulator control and the readout packer. A corridor of 80 um east of
+each island, kept free of cells, lets nets cross the island row on Metal2
+and Metal4. Without the corridors, global routing took 135 nets straight
+across the islands, where those layers have no capacity (run ``r09``).
+
+The reference table sits in the south-west corner with its pins facing
+north, next to the input stream pins, the parser and the reference
+generator. The twiddle multipliers and the later FFT stages fill the
+west half between the corner and the north row.
+
+Every macro has a hard placement keep-out of 5 um on its ends and back and
+10 um along its pin edge. The gaps of the north row are blocked too, since
+they lead only to the die edge.
 
 Pins
 ----
 
 The stream pins sit on the south edge on Metal2, 3.36 um apart, in the
 neighbors' order given in the integration notes. The input stream is
-centred under the west column and the output stream under the east column.
-The clock, reset and scan pins sit on the west edge on Metal3, centred on
-the south band.
+centred between the reference table and the middle of the south edge, and
+the output stream under the corridor east of bank 0 and bank 1. The clock,
+reset and scan pins sit on the west edge on Metal3, centred between the
+reference table and the north row.
 
 Power grid
 ----------
@@ -124,13 +139,11 @@ drop at the workload's activity.
 Congestion
 ----------
 
-Global routing of the placed block, with ten rounds of rip-up, ends with
-an overflow of 4,141, and 3,253 of it lies in tiles wholly inside the four
-accumulator banks. Those are nets that join cells in two channels of the
-east column and were routed across the bank between them, where Metal2 and
-Metal4 have no vertical capacity, instead of round its west end. The bank
-channels hold each bank's datapath and its macro pins, and the slice mapper
-and the accumulator's control also settle there. A lower placement density
-and fences that keep other cells out of the bank channels were both tried,
-and both made the overflow worse (runs ``r05`` and ``r06``). You should
-expect this region to set the routing effort.
+The first trial of this layout had a corridor of 40 um between the two
+islands and none at the east edge. Global routing with ten rounds of
+rip-up ended with an overflow of 4,640, nearly all of it on Metal4 over
+the islands, where 135 nets crossed from one long edge to the other. With
+corridors of 80 um east of both islands, and tie cells that no longer
+serve loads on both sides of an island, the overflow fell to 599 after ten
+rounds and to zero after forty (run ``r09``). The global routing stage
+uses forty rounds for that reason.

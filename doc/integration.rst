@@ -125,13 +125,87 @@ The block has eight scan chains, each from ``scan_in[i]`` to
 and ``scan_en`` high. ``scan_mode`` also lets ``rst_n`` reach the
 flip-flops directly, without the synchronizer.
 
-Views
------
+Hand-off views
+--------------
 
-To read the block in you need its LEF, GDS, gate netlist, slow and fast
-Liberty models and SDC, and the pin order above. The flow in this
-repository runs, so far, from synthesis to detailed placement
-(``make synth``, ``floorplan``, ``pdn``, ``scan`` and ``place``, with
-``make check-floorplan`` for the floorplan's rules). It writes the placed
-database and the synthesized netlist under ``build/flow/``, but not yet the
-routed views, so the LEF, GDS and Liberty models are still to come.
+``make handoff`` writes the views that you read into the chip. It starts
+from the final database, netlist and GDS that ``make final`` leaves in
+``build/havre_esp/`` and puts the views in ``build/havre_esp/views/``. The
+Liberty models, SPEF, LEF, SDC and pin table are written by
+``flow/scripts/handoff.tcl``, which OpenROAD runs once for each corner. The
+logs are ``9_handoff_slow.log`` and ``9_handoff_fast.log`` in
+``build/flow/logs/``. The target fails if any view is missing or empty.
+
+=================== ========================= ==========================================
+File                Contents                  Written by
+=================== ========================= ==========================================
+havre_esp.gds       layout                    copy of the final GDS
+havre_esp.lef       abstract                  ``write_abstract_lef`` in the slow session
+havre_esp.v         gate netlist              copy of the final netlist
+havre_esp_slow.lib  timing model, slow corner ``write_timing_model`` in the slow session
+havre_esp_fast.lib  timing model, fast corner ``write_timing_model`` in the fast session
+havre_esp_slow.spef parasitics                OpenRCX in the slow session
+havre_esp_fast.spef parasitics                OpenRCX in the fast session
+havre_esp.sdc       functional constraints    ``write_sdc`` in the slow session
+havre_esp_pins.txt  as-built pin order        the slow session
+=================== ========================= ==========================================
+
+The netlist leaves out the fill cells and antenna diodes. The LEF
+obstructs Metal1 to TopMetal1 from the block's origin to the upper right
+corner of the core, so the pins lie inside the obstruction. TopMetal2 is
+left free.
+
+Each session reads the final database with the libraries of one corner
+only. With both corners loaded, every model would get the slow arcs.
+
+====== ================================ ==============================
+Corner Standard cells                   SRAMs
+====== ================================ ==============================
+slow   sg13g2_stdcell_slow_1p08V_125C   slow_1p08V_125C views
+fast   sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C views
+====== ================================ ==============================
+
+The kit has fast SRAM views at -55 C only, so the fast corner pairs them
+with the standard cells at -40 C.
+
+Parasitics are extracted by OpenRCX with the rules file that
+OpenROAD-flow-scripts provides for the kit. That file holds a single typical
+process corner, so the two SPEF files are equal and neither they nor the
+models contain the spread of wire resistance and capacitance between
+corners.
+
+The models are timed in functional mode on the extracted parasitics,
+with the clock tree propagated. The clock port carries the insertion
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the
+clock-to-output arcs include it. Time the block with a propagated clock
+at the chip. With an ideal clock, OpenSTA takes the insertion delay off
+every arc, and in a session with both corners loaded it takes the slow
+insertion delay off the fast arcs as well.
+
+The models include the block's 5% on-chip variation derate, so you can
+leave the block's instance out of the chip's derate. ``scan_mode`` and
+``scan_en`` are held low by case analysis, so they have no arcs, and the
+scan shift mode has no model. The session reads a copy of the functional
+SDC without the ``set_driving_cell`` of the port constraints, because
+``write_timing_model`` would otherwise add the driver's delay to every
+arc, and your own drivers add theirs at the chip. The copy is made at run
+time under ``build/flow/handoff/``.
+
+``havre_esp.sdc`` is the functional SDC as OpenROAD read it, with the
+driving cells put back, written as one flat file that sources nothing.
+The port delays refer to the clock pin of the register nearest the mean
+clock arrival (``-reference_pin``). The constraints choose that register
+when they are read, so the written file names the one chosen for this
+layout.
+
+``havre_esp_pins.txt`` gives every signal port with its direction, edge,
+layer and pin centre in um. The rows are sorted by edge (south, east,
+north, west) and then along the edge, from west to east or from south to
+north. The supply pins are the TopMetal1 straps given under Power above,
+and they are also in the LEF.
+
+The target stops when any signal net of the database has no wires. For
+early views of a database that is placed but not routed, run ``make
+handoff HANDOFF_UNROUTED=1``. The SPEF files and models are then written
+from placement estimates (``estimate_parasitics -placement``) in place of
+extraction, and every figure taken from them is an estimate.

@@ -3,6 +3,7 @@
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
 source flow/settings/place.tcl
+source flow/scripts/macros.tcl
 
 set failures 0
 proc fail {message} {
@@ -76,45 +77,20 @@ if {[box_text $core] eq [box_text [$floorplan getCoreArea]] && [box_text $die] e
   fail "core [box_text $core] or die [box_text $die] differs from the floorplan's"
 }
 
-# Find the macros of each column
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-set columns {}
-foreach side {west east} column [list $west_column $east_column] {
-  set found {}
-  foreach entry $column {
-    lassign $entry pattern master_name
-    set matches {}
-    foreach inst $macros {
-      if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [$inst getName]]} {
-        lappend matches $inst
-      }
-    }
-    if {[llength $matches] == 1} {
-      lappend found [lindex $matches 0]
-    } else {
-      fail "$side column: $pattern of $master_name matches [llength $matches] macros"
-    }
-  }
-  dict set columns $side $found
-}
-set named [expr {[llength [dict get $columns west]] + [llength [dict get $columns east]]}]
-if {$named == [llength $macros]} {
-  pass "$named macros, each found in its column"
+# Find the macros by role
+if {[catch {find_macros $block $macro_roles} macros]} {
+  fail $macros
+  set macros {}
 } else {
-  fail "[llength $macros] macros, of which the columns name $named"
+  pass "[dict size $macros] macros, each found by its role"
 }
 
-# Every macro is R0, fixed, inside the core, clear of the others, with its signal pins on its south edge
-foreach inst $macros {
+# Every macro is R0 or MX, fixed, inside the core, clear of the others, with its signal pins on one edge that faces open core
+dict for {role inst} $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set problems {}
-  if {[$inst getOrient] ne "R0"} {
+  if {[$inst getOrient] ni {R0 MX}} {
     lappend problems "orientation [$inst getOrient]"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -123,7 +99,7 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend problems "outside the core"
   }
-  foreach other $macros {
+  dict for {other_role other} $macros {
     if {$other ne $inst && [overlaps $box [$other getBBox]]} {
       lappend problems "overlaps [$other getName]"
     }
@@ -139,42 +115,64 @@ foreach inst $macros {
       }
     }
   }
-  if {[$inst getOrient] eq "R0" && $pin_top > 10000} {
-    lappend problems "signal pins reach [microns $pin_top] um above the south edge"
+  if {$pin_top > 10000} {
+    lappend problems "signal pins reach [microns $pin_top] um from the master's south edge"
+  }
+  set depth [expr {round($pin_face_depth * 1000)}]
+  if {[$inst getOrient] eq "MX"} {
+    set face_name north
+    set face [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  } else {
+    set face_name south
+    set face [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  }
+  lassign $face face_x1 face_y1 face_x2 face_y2
+  if {$face_y1 < [$core yMin] || $face_y2 > [$core yMax]} {
+    lappend problems "pin edge within $pin_face_depth um of the core edge"
+  }
+  dict for {other_role other} $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && $face_x1 < [$other_box xMax] && [$other_box xMin] < $face_x2 \
+        && $face_y1 < [$other_box yMax] && [$other_box yMin] < $face_y2} {
+      lappend problems "[$other getName] within $pin_face_depth um of the pin edge"
+    }
   }
   if {[llength $problems]} {
-    fail "macro $name: [join $problems {, }]"
+    fail "macro $role ($name): [join $problems {, }]"
   } else {
-    pass "macro $name R0 at [box_text $box], pins on the south edge"
+    pass "macro $role [$inst getOrient] at [box_text $box], pins facing $face_name onto open core"
   }
 }
 
-# Columns stand against their core edges, stacked from the south, each macro above a channel of at least 80 um
-foreach side {west east} {
-  set below [$core yMin]
-  set previous ""
-  foreach inst [dict get $columns $side] {
-    set box [$inst getBBox]
-    if {$side eq "west" && [$box xMin] != [$core xMin]} {
-      fail "$side column: [$inst getName] is not against the core's west edge"
-    }
-    if {$side eq "east" && [$core xMax] - [$box xMax] > 480} {
-      fail "$side column: [$inst getName] is not against the core's east edge"
-    }
-    set channel [microns [expr {[$box yMin] - $below}]]
-    if {$channel >= 80.0} {
-      pass [format "%s column: channel of %.2f um under %s" $side $channel [$inst getName]]
+# The north row stands against the north edge, the corner macro in the south-west corner, and each island's banks abut
+foreach role $north_row {
+  if {[dict exists $macros $role]} {
+    set box [[dict get $macros $role] getBBox]
+    if {[$core yMax] - [$box yMax] < 3780 && [[dict get $macros $role] getOrient] eq "R0"} {
+      pass "$role in the north row"
     } else {
-      fail [format "%s column: channel of %.2f um under %s, under 80 um" $side $channel [$inst getName]]
+      fail "$role is not in the north row"
     }
-    foreach other $macros {
-      set other_box [$other getBBox]
-      if {$other ne $inst && [$other_box yMax] > $below && [$other_box yMin] < [$box yMin] \
-          && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]} {
-        fail "$side column: [$other getName] stands in the channel of [$inst getName]"
-      }
+  }
+}
+if {[dict exists $macros $corner_macro]} {
+  set box [[dict get $macros $corner_macro] getBBox]
+  if {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin] && [[dict get $macros $corner_macro] getOrient] eq "MX"} {
+    pass "$corner_macro in the south-west corner, facing north"
+  } else {
+    fail "$corner_macro is not in the south-west corner facing north"
+  }
+}
+foreach island $bank_islands {
+  lassign $island lower upper
+  if {[dict exists $macros $lower] && [dict exists $macros $upper]} {
+    set lower_box [[dict get $macros $lower] getBBox]
+    set upper_box [[dict get $macros $upper] getBBox]
+    if {[$lower_box yMax] == [$upper_box yMin] && [$lower_box xMin] == [$upper_box xMin]} {
+      pass "$lower and $upper back to back"
+    } else {
+      fail "$lower and $upper are not back to back"
     }
-    set below [$box yMax]
   }
 }
 
@@ -195,14 +193,20 @@ proc find_blockage {blockages x1 y1 x2 y2 density} {
 }
 set core_llx [microns [$core xMin]]
 set core_urx [microns [$core xMax]]
+set core_lly [microns [$core yMin]]
 set core_ury [microns [$core yMax]]
 set halos {}
-foreach inst $macros {
+foreach inst [dict values $macros] {
   set box [$inst getBBox]
   set x1 [expr {max([microns [$box xMin]] - $halo_side, $core_llx)}]
-  set y1 [expr {[microns [$box yMin]] - $halo_pin_edge}]
   set x2 [expr {min([microns [$box xMax]] + $halo_side, $core_urx)}]
-  set y2 [expr {min([microns [$box yMax]] + $halo_side, $core_ury)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y1 [expr {max([microns [$box yMin]] - $halo_side, $core_lly)}]
+    set y2 [expr {min([microns [$box yMax]] + $halo_pin_edge, $core_ury)}]
+  } else {
+    set y1 [expr {max([microns [$box yMin]] - $halo_pin_edge, $core_lly)}]
+    set y2 [expr {min([microns [$box yMax]] + $halo_side, $core_ury)}]
+  }
   if {[find_blockage $blockages $x1 $y1 $x2 $y2 0.0] || [find_blockage $blockages $x1 $y1 $x2 $y2 100.0]} {
     pass "keep-out around [$inst getName]"
     lappend halos [list $x1 $y1 $x2 $y2]

@@ -1,6 +1,6 @@
 # Macro legality
 
-# Stop unless every macro is fixed, R0, on the manufacturing grid, inside the core and clear of the others
+# Stop unless every macro is fixed, R0 or MX, on the manufacturing grid, inside the core and clear of the others
 set macro_block [ord::get_db_block]
 set macro_core [$macro_block getCoreArea]
 set macro_dbu [$macro_block getDbUnitsPerMicron]
@@ -25,8 +25,8 @@ foreach inst [$macro_block getInsts] {
       || [$box xMax] > [$macro_core xMax] || [$box yMax] > [$macro_core yMax]} {
     lappend macro_problems "$name leaves the core"
   }
-  if {[$inst getOrient] ne "R0"} {
-    lappend macro_problems "$name is [$inst getOrient], not R0"
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend macro_problems "$name is [$inst getOrient], not R0 or MX"
   }
   foreach other $placed {
     set other_box [$other getBBox]

@@ -29,10 +29,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  if {[$inst getOrient] ne "R0"} {
-    error "pdn: [$inst getName] is not R0"
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "pdn: [$inst getName] is [$inst getOrient], not R0 or MX"
   }
   lassign [$inst getOrigin] origin_x origin_y
+  set y_sign [expr {[$inst getOrient] eq "MX" ? -1 : 1}]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       continue
@@ -49,9 +50,9 @@ foreach inst [$block getInsts] {
           continue
         }
         set pin_x1 [expr {$origin_x + [$geometry xMin]}]
-        set pin_y1 [expr {$origin_y + [$geometry yMin]}]
         set pin_x2 [expr {$origin_x + [$geometry xMax]}]
-        set pin_y2 [expr {$origin_y + [$geometry yMax]}]
+        set pin_y1 [expr {min($origin_y + $y_sign * [$geometry yMin], $origin_y + $y_sign * [$geometry yMax])}]
+        set pin_y2 [expr {max($origin_y + $y_sign * [$geometry yMin], $origin_y + $y_sign * [$geometry yMax])}]
         set vias 0
         foreach via $via_boxes {
           lassign $via via_net x1 y1 x2 y2

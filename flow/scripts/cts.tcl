@@ -28,8 +28,8 @@ if {[llength $sram_pins] == 0} {
   error "cts: found no SRAM clock pin"
 }
 
-# Build the register tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# Build the register tree, with as many levels ahead of each gated branch as ahead of the free registers
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -balance_levels \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]

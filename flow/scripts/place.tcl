@@ -5,6 +5,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
 source flow/scripts/fences.tcl
+source flow/scripts/macros.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-$max_routing_layer
@@ -101,6 +102,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Share each tie cell among at most eight nearby loads; repair_tie_fanout gives every load its own
+set tie_jump [expr {round(40.0 * $dbu)}]
 set tie_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -115,14 +117,32 @@ foreach inst [$block getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $output} {
-      lassign [[$iterm getInst] getLocation] x y
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       lappend loads [list $iterm [expr {$x / 20000}] $x $y]
     }
   }
   set loads [lsort -integer -index 3 [lsort -integer -index 2 $loads]]
   set loads [lsort -integer -index 1 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
+
+  # Cut the loads into groups of eight within a column, and start a new group wherever the column jumps across a macro
+  set groups {}
+  set group {}
+  set previous {}
+  foreach load $loads {
+    if {[llength $group] == 8 || ([llength $previous] && ([lindex $load 1] != [lindex $previous 1]
+        || [lindex $load 3] - [lindex $previous 3] > $tie_jump))} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set previous $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  foreach group $groups {
     set sum_x 0
     set sum_y 0
     foreach load $group {
@@ -147,39 +167,26 @@ foreach inst [$block getInsts] {
 puts "place: $tie_count tie cells, each with at most eight loads"
 
 
-# Fence each bank's datapath into the channel under its own pins. The fence is inclusive, so that other cells may stay in the
-# channel; an exclusive fence pushed them into a heap at the channel mouths.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-set east_macros {}
-foreach entry $east_column {
-  lassign $entry pattern master_name
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [$inst getName]]} {
-      lappend east_macros $inst
-    }
-  }
-}
+# Fence each bank's datapath into the band in front of its own pins. The fence is inclusive, so that other cells may stay in
+# the band; an exclusive fence pushed them into a heap at the band ends.
+set macros [find_macros $block $macro_roles]
 foreach fence $bank_fences {
-  lassign $fence index pattern
-  set bank [lindex $east_macros $index]
+  lassign $fence role pattern
+  set bank [dict get $macros $role]
   set box [$bank getBBox]
   set x1 [$box xMin]
   set x2 [$box xMax]
-  set y2 [expr {[$box yMin] - round($halo_pin_edge * $dbu)}]
-  if {$index == 0} {
-    set y1 [expr {$y2 - round($channel_height * $dbu)}]
+  if {[$bank getOrient] eq "MX"} {
+    set y1 [expr {[$box yMax] + round($halo_pin_edge * $dbu)}]
+    set y2 [expr {$y1 + round($fence_depth * $dbu)}]
   } else {
-    set y1 [expr {[[[lindex $east_macros [expr {$index - 1}]] getBBox] yMax] + round($halo_side * $dbu)}]
+    set y2 [expr {[$box yMin] - round($halo_pin_edge * $dbu)}]
+    set y1 [expr {$y2 - round($fence_depth * $dbu)}]
   }
-  set region [odb::dbRegion_create $block "bank${index}_channel"]
+  set region [odb::dbRegion_create $block "${role}_band"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region "bank${index}_datapath"]
+  set group [odb::dbGroup_create $region "${role}_datapath"]
   set members 0
   set moved 0
   foreach inst [$block getInsts] {
@@ -198,7 +205,7 @@ foreach fence $bank_fences {
       $inst setLocation $new_x $new_y
     }
   }
-  puts [format "place: %d cells fenced under %s, %d moved into its channel" $members [$bank getName] $moved]
+  puts [format "place: %d cells fenced in front of %s, %d moved into its band" $members [$bank getName] $moved]
 }
 
 # Legalize the fenced cells before repair

@@ -1,29 +1,45 @@
 # Floorplan settings
 
-# Core
+# Outline, fixed at RTL freeze, and the starting utilization that it must give within one point
+set die_size {2270.40 1277.64}
 set utilization 0.52
-set core_aspect [expr {1950.0 / 1350.0}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 
-# Channels and keep-outs
-set channel_height 100.0
+# Keep-outs
 set halo_side 5.0
 set halo_pin_edge 10.0
 
-# Macro columns from the south, each entry an instance name expression and a master
-set west_column {
-  {^u_refgen/                          RM_IHPSG13_1P_256x32_c2_bm_bist}
-  {^u_fft/stage[^0-9]*0[^0-9].*u_ring/ RM_IHPSG13_2P_256x32_c2_bm_bist}
-  {^u_fft/stage[^0-9]*1[^0-9].*u_ring/ RM_IHPSG13_2P_256x32_c2_bm_bist}
+# Open core in front of every macro's pin edge, checked at the floorplan
+set pin_face_depth 80.0
+
+# Macros by role, each an instance name expression and a master
+set macro_roles {
+  fft_ring0       {^u_fft/stage[^0-9]*0[^0-9].*u_ring/ RM_IHPSG13_2P_256x32_c2_bm_bist}
+  fft_ring1       {^u_fft/stage[^0-9]*1[^0-9].*u_ring/ RM_IHPSG13_2P_256x32_c2_bm_bist}
+  slice_table     {^u_slicer/                          RM_IHPSG13_1P_256x64_c2_bm_bist}
+  reference_table {^u_refgen/                          RM_IHPSG13_1P_256x32_c2_bm_bist}
+  bank0           {^u_accum/g_bank[^0-9]*0[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
+  bank1           {^u_accum/g_bank[^0-9]*1[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
+  bank2           {^u_accum/g_bank[^0-9]*2[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
+  bank3           {^u_accum/g_bank[^0-9]*3[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
 }
-set east_column {
-  {^u_accum/g_bank[^0-9]*0[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
-  {^u_accum/g_bank[^0-9]*1[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
-  {^u_accum/g_bank[^0-9]*2[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
-  {^u_accum/g_bank[^0-9]*3[^0-9]       RM_IHPSG13_2P_256x32_c2_bm_bist}
-  {^u_slicer/                          RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# North row, west to east, against the core's north edge with the pins facing south. Its length sets the core width.
+set north_row {fft_ring0 fft_ring1 slice_table}
+set north_row_gap 20.0
+
+# Reference table in the south-west corner, pins facing north, next to the input stream
+set corner_macro reference_table
+
+# Bank islands, west to east, each two banks back to back so that their pins face the open core on both sides.
+# The lower bank faces south and the upper one north. A corridor east of each island, kept free of cells, lets
+# nets cross the island row on Metal2 and Metal4.
+set bank_islands {
+  {bank0 bank1}
+  {bank2 bank3}
 }
+set island_gap 80.0
 
 # Pins in the neighbors' order, west to east on the south edge and south to north on the west edge
 set pin_pitch 3.36

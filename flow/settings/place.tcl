@@ -3,13 +3,14 @@
 set place_density 0.60
 set max_routing_layer Metal5
 
-# Bank datapath fences, each the east column entry of its bank and an instance name expression
+# Bank datapath fences, each the macro role of its bank and an instance name expression, in a band of this depth (um)
 set bank_fences {
-  {0 {^u_accum/g_bank[^0-9]*0[^0-9]}}
-  {1 {^u_accum/g_bank[^0-9]*1[^0-9]}}
-  {2 {^u_accum/g_bank[^0-9]*2[^0-9]}}
-  {3 {^u_accum/g_bank[^0-9]*3[^0-9]}}
+  {bank0 {^u_accum/g_bank[^0-9]*0[^0-9]}}
+  {bank1 {^u_accum/g_bank[^0-9]*1[^0-9]}}
+  {bank2 {^u_accum/g_bank[^0-9]*2[^0-9]}}
+  {bank3 {^u_accum/g_bank[^0-9]*3[^0-9]}}
 }
+set fence_depth 100.0
 
 # Path classes for the placement report, each a title and the arguments that select its paths
 set path_classes {

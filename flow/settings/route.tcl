@@ -7,10 +7,10 @@ set track_pitch_y 0.42
 
 # Global routing capacity left to each layer, most taken from Metal2 for pin access
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 10
+set congestion_iterations 40
 
-# Go on to detailed routing even when global routing leaves overflow in the east column. Its violations are then the measure.
-set overflow_allowed 100000
+# Stop at global routing on any overflow
+set overflow_allowed 0
 
 # Antennas
 set antenna_diode sg13g2_antennanp
@@ -20,5 +20,6 @@ set antenna_ratio_margin 20
 # Fill cells without decap, because decap cells break Metal1 spacing (M1.b) on this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Detailed routing rounds, eight in place of the router's 64, since the east column is still congested
-set route_end_iteration 8
+# Detailed routing rounds, and rounds of antenna repair after it
+set route_end_iteration 64
+set antenna_rounds 2

@@ -1,0 +1,180 @@
+# Hand-off views for one corner
+
+set corner $::env(HANDOFF_CORNER)
+set views $::env(HANDOFF_VIEWS)
+set work $::env(HANDOFF_WORK)
+set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
+if {![dict exists $library_lists $corner]} {
+  error "handoff: unknown corner $corner"
+}
+puts "handoff: $corner corner from $::env(HANDOFF_DB)"
+
+# Read this corner only, since a second corner would give every view the slow arcs
+foreach lib $::env([dict get $library_lists $corner]) {
+  read_liberty $lib
+}
+
+# Read the final database
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+
+# Copy an SDC and the SDC files it sources, without set_driving_cell
+proc strip_drivers {path folder} {
+  global drivers
+  set input [open $path]
+  set lines [split [read -nonewline $input] "\n"]
+  close $input
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      if {[string index $line end] eq "\\"} {
+        error "handoff: $path continues a set_driving_cell line, which this copy can't follow"
+      }
+      lappend drivers $line
+      continue
+    }
+    if {[regexp {^(\s*source\s+)(\S+\.sdc)\s*$} $line -> command sourced]} {
+      set line "$command[strip_drivers $sourced $folder]"
+    }
+    lappend kept $line
+  }
+  set copy $folder/[file tail $path]
+  set output [open $copy w]
+  puts $output [join $kept "\n"]
+  close $output
+  return $copy
+}
+
+# Leave the input drivers out of the model, because write_timing_model adds the driver's delay to every arc
+file mkdir $work
+set drivers {}
+set model_sdc [strip_drivers constraints/havre_esp_func.sdc $work]
+puts "handoff: [llength $drivers] set_driving_cell lines left out of $model_sdc"
+
+# Read the constraints with the clock tree propagated. The body is a string because with_output_to_variable runs it in its own scope and returns any error as its result.
+set ::clock_tree_built 1
+set sdc_result [with_output_to_variable sdc_messages "read_sdc $model_sdc"]
+puts -nonewline $sdc_messages
+if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
+  error "handoff: $model_sdc does not read cleanly: $sdc_result"
+}
+set_propagated_clock [all_clocks]
+
+# Find signal nets without wires
+set unrouted {}
+set routable 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr routable
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "handoff: [llength $unrouted] of $routable signal nets have no wires"
+
+# Stop on an unrouted database unless early views are asked for
+set early [expr {[info exists ::env(HANDOFF_UNROUTED)] && $::env(HANDOFF_UNROUTED) eq "1"}]
+if {[llength $unrouted] && !$early} {
+  puts "handoff: unrouted nets include [join [lrange $unrouted 0 9] {, }]"
+  error "handoff: the database is not fully routed"
+}
+
+# Extract parasitics and time the model on them
+set spef $views/havre_esp_$corner.spef
+if {![llength $unrouted]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "handoff: writing $spef"
+  write_spef $spef
+  read_spef $spef
+}
+
+# Estimate parasitics from placement in an early run, because there is nothing to extract
+if {[llength $unrouted]} {
+  puts "handoff: WARNING [llength $unrouted] nets have no wires, so the SPEF and the model rest on placement estimates"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement -spef_file $spef
+}
+if {![file exists $spef]} {
+  error "handoff: no parasitics written to $spef"
+}
+
+# Write the timing model
+puts "handoff: writing $views/havre_esp_$corner.lib"
+write_timing_model -library_name havre_esp_$corner -cell_name havre_esp $views/havre_esp_$corner.lib
+
+# Count the model's arcs, since a model read without its clock has none
+set input [open $views/havre_esp_$corner.lib]
+set model [read $input]
+close $input
+set outputs [regexp -all {timing_type : rising_edge;} $model]
+set checks [regexp -all {timing_type : setup_rising;} $model]
+puts "handoff: $outputs clock-to-output arcs and $checks setup checks in the $corner model"
+if {!$outputs || !$checks} {
+  error "handoff: the $corner model has no timing arcs"
+}
+
+if {$corner ne "slow"} {
+  exit
+}
+
+# Put the drivers back for the written SDC
+foreach line $drivers {
+  uplevel #0 $line
+}
+puts "handoff: writing $views/havre_esp.sdc"
+write_sdc -no_timestamp $views/havre_esp.sdc
+
+# Write the abstract
+puts "handoff: writing $views/havre_esp.lef"
+write_abstract_lef -bloat_occupied_layers $views/havre_esp.lef
+
+# Collect every signal pin with its side, layer and centre
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set side_order {south east north west}
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    error "handoff: port [$bterm getName] has no pin"
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set gaps [list \
+        south [expr {[$box yMin] - [$die yMin]}] \
+        east [expr {[$die xMax] - [$box xMax]}] \
+        north [expr {[$die yMax] - [$box yMax]}] \
+        west [expr {[$box xMin] - [$die xMin]}]]
+      set side south
+      dict for {name gap} $gaps {
+        if {$gap < [dict get $gaps $side]} {
+          set side $name
+        }
+      }
+      set position [expr {$side in {south north} ? $x : $y}]
+      lappend rows [list [lsearch $side_order $side] $position [$bterm getName] [string tolower [$bterm getIoType]] \
+        $side [[$box getTechLayer] getName] $x $y]
+    }
+  }
+}
+
+# Write the pin order, by side and then along the side
+set pin_file $views/havre_esp_pins.txt
+set output [open $pin_file w]
+puts $output [format "%-18s %-9s %-6s %-7s %10s %10s" port direction side layer x_um y_um]
+foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
+  puts $output [format "%-18s %-9s %-6s %-7s %10.3f %10.3f" {*}[lrange $row 2 end]]
+}
+close $output
+puts "handoff: [llength $rows] pins in $pin_file"
