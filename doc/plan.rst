@@ -213,15 +213,16 @@ it.
 Floorplan
 ---------
 
-The floorplan follows the data flow. The reference table and the two FFT
-delay lines stand in the west column above the parser, the reference
-generator and the mixer, which sit at the input stream pins. The four
-accumulator banks and the slice table stand in the east column above the
-readout packer at the output stream pins. Each macro is unrotated, with its
-pin edge over its own channel, and the centre holds the later FFT stages,
-the power detector and the slice mapper. The outline, the macro places,
-the channels, the pins and the power grid are derived in the Havre-ESP
-floorplan document.
+The floorplan follows the data flow. The reference table sits in the
+south-west corner beside the input stream pins, the parser, the reference
+generator and the mixer. The two FFT delay lines and the slice table stand
+in a row along the north edge, with the FFT stages, the power detector and
+the slice mapper in the open core below them. The four accumulator banks
+stand back to back in two islands east of the centre, each bank's datapath
+on its own pin edge, above the readout packer at the output stream pins.
+Every macro turns its pin edge to open core. The outline, the macro
+places, the corridors, the pins and the power grid are derived in the
+Havre-ESP floorplan document.
 
 Clocks, reset and scan
 ----------------------

@@ -74,17 +74,23 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $taps] tree nets can take an SRAM clock pin"
 
-# Hang each SRAM clock pin on the tap whose arrival, with distance counted against it, comes nearest the lead
+# Hang each SRAM clock pin on the tap whose arrival, with distance counted against it, comes nearest the lead.
+# Only taps on the pin edge's side of the macro count, because a wire round the macro would make the SRAM late.
 set target [expr {$register_mean - $sram_clock_lead}]
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [[$iterm getInst] getBBox]
+  set faces_north [expr {[[$iterm getInst] getOrient] eq "MX"}]
   set best {}
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net arrival x y loads
     if {$loads >= $cts_cluster_size} {
+      continue
+    }
+    if {($faces_north && $y < [$macro_box yMax]) || (!$faces_north && $y > [$macro_box yMin])} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
