@@ -77,3 +77,45 @@ S6      A long echo's ``tlast`` arrives after    minor    A long echo is flagged
 
 Rows S1 to S4 come from a second reading of the plan. Rows S5 and S6 were
 found while the specification was written.
+
+Floorplan review
+----------------
+
+The floorplan of run ``r09`` (a north SRAM row and two bank islands) changed
+the plan, so it was reviewed again against the requirements, the design
+plan and the floorplan document alone.
+
+======= ======================================== ======== ============================================ ==============================
+Finding Failing case                             Severity Fix                                          Covered by
+======= ======================================== ======== ============================================ ==============================
+F1      Two updates of one sum three cycles      minor    None needed in the RTL, which issues no      assertion in
+        apart: port A reads the word that port            port A read when an update matches one of    esp_sram_2p256x32, checked in
+        B writes on the same edge, and the                the three in flight. The plan's accumulate   every bench run, the hazard
+        datasheet promises no conflict                    loop text said otherwise and is corrected.   run among them; seen to fail
+        handling.                                                                                      when the address compare is
+                                                                                                       left out
+F2      A one-beat configuration read of the     minor    None needed in the RTL: the slicer and the   assertions in esp_refgen and
+        slice table right after a two-beat                reference generator never take a header      esp_slicer, checked in every
+        header, or a configuration access to              read and a configuration access in one       bench run. No run was shown
+        the reference table right before a                cycle.                                       to hold the exact back-to-back
+        header, lands on the single-port table                                                         cases.
+        in the header's read cycle.
+F3      The input pins are centred at x 781 um,  minor    The text now says where the pins are. The    floorplan check (pins on the
+        under bank 0, not next to the reference           parser sits over them.                       south edge, input in the west
+        table as the documents said.                                                                   half)
+F4      The documents put the later FFT stages   minor    The floorplan document now gives one order:  document only
+        in the west half in one place and east            first stages west, later stages east below
+        under the delay lines in another.                 the north row and round the islands.
+F5      The floorplan document's reason for the  minor    Open. The drop is measured by sign-off on    ``signoff`` power and ir
+        strap pitch (resistive Metal1 rails)              the routed layout at the workload's          checks on the routed run
+        is too small by hand to explain 7.3%              activity.
+        against 1.66%, so the margin is not
+        derived.
+F6      52% starting utilization holds only      minor    The floorplan document names the basis       floorplan stage (stops if the
+        with the ABC buffers left out (53.4%              (cells after the ABC buffers are removed)    outline is off 52% by more
+        with them).                                       and the netlist that the check reads.        than one point)
+F7      Smaller figures: the open core round     minor    Corrected.                                   document only
+        the islands, the north row gaps and the
+        2P macro area were misstated.
+======= ======================================== ======== ============================================ ==============================
+

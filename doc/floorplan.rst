@@ -13,12 +13,15 @@ pins at the south. Every figure here comes from run ``r09`` under
 Outline
 -------
 
-The core is sized for 52% starting utilization, counting the standard
-cells left after synthesis and the eight macros. You will see the outline
-change whenever the synthesized area changes, until it is fixed at RTL
-freeze. The synthesis buffers that ABC adds are removed at the floorplan
-and left out of the count, because placement repair puts back only the
-ones that timing needs.
+The outline is fixed in ``flow/settings/floorplan.tcl`` at RTL freeze. It
+was sized for 52% starting utilization, counting the standard cells left
+after synthesis and the eight macros, and the floorplan stage stops if a
+later netlist moves the utilization more than one point from 52%. The
+synthesis buffers that ABC adds are removed at the floorplan and left out
+of the count, because placement repair puts back only the ones that
+timing needs. The one-point check at the floorplan stage counts on the
+same basis, on the synthesized netlist. The counts are those of run
+``r09``.
 
 =================================== =============== ============
 Item                                Count           Area (um2)
@@ -27,16 +30,16 @@ cells after synthesis               58,966          790,999
 ABC buffers removed                 3,179           41,073
 cells counted                       55,787          749,926
 SRAM 1P 256x32, reference table     1               49,489
-SRAM 2P 256x32, delay lines, banks  6               577,598
+SRAM 2P 256x32, delay lines, banks  6               577,600
 SRAM 1P 256x64, slice table         1               93,181
 cells and macros                                    1,470,195
 core at 52%                                         2,827,298
 =================================== =============== ============
 
 The core is as wide as the north row: the two delay lines and the slice
-table, 2,190.14 um together, with 30 um between neighbours. Its height
-then follows from the area, rounded to whole rows of 3.78 um, and its
-width is rounded up to whole sites of 0.48 um:
+table, 2,190.14 um together, with about 30 um between neighbours, rounded
+up to whole sites of 0.48 um. Its height then follows from the area, rounded to
+whole rows of 3.78 um:
 
 ============ ===================== =================
 Item         Size (um)             Note
@@ -84,16 +87,17 @@ needs to reach behind it.
 The banks stand back to back in pairs, so that each island of two banks
 has pins on both long edges and no channel of its own. The islands are
 centred between the south edge and the north row, which leaves about
-300 um of open core above and below them for the bank datapaths, the
+420 um of open core above and below them for the bank datapaths, the
 accumulator control and the readout packer. A corridor of 80 um east of
 each island, kept free of cells, lets nets cross the island row on Metal2
 and Metal4. Without the corridors, global routing took 135 nets straight
 across the islands, where those layers have no capacity (run ``r09``).
 
 The reference table sits in the south-west corner with its pins facing
-north, next to the input stream pins, the parser and the reference
-generator. The twiddle multipliers and the later FFT stages fill the
-west half between the corner and the north row.
+north, beside the parser and the reference generator. The mixer and the
+first FFT stages fill the west half between the corner and the north row,
+and the later stages, the power detector and the slice mapper spread east
+below the north row and round the islands.
 
 Every macro has a hard placement keep-out of 5 um on its ends and back and
 10 um along its pin edge. The gaps of the north row are blocked too, since
@@ -104,7 +108,8 @@ Pins
 
 The stream pins sit on the south edge on Metal2, 3.36 um apart, in the
 neighbors' order given in the integration notes. The input stream is
-centred between the reference table and the middle of the south edge, and
+centred between the reference table and the middle of the south edge,
+under the west end of bank 0, and
 the output stream under the corridor east of bank 0 and bank 1. The clock,
 reset and scan pins sit on the west edge on Metal3, centred between the
 reference table and the north row.

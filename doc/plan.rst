@@ -170,8 +170,8 @@ pins captures it at the end of d+3, and in d+4 the select, a 32-bit prefix
 adder and the saturation produce the new sum, which is loaded into bypass
 register 1 and into the port B write register. Port B writes it at the end
 of d+5. An update of the same sum 1, 2 or 3 cycles later takes bypass
-register 1, 2 or 3, and at distance 3 the read is not used because it falls
-on the edge of the write. From distance 4 the SRAM holds the sum. The loop
+register 1, 2 or 3 and issues no read of port A, so no edge reads the word
+that port B writes. From distance 4 the SRAM holds the sum. The loop
 from the read register and the bypass registers through select, add and
 saturation back to bypass register 1 is the one that sets the clock.
 

@@ -349,4 +349,13 @@ module esp_slicer #(
     end
   end
 
+  // Check that header reads and configuration accesses never meet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(cfg_hit && (hdr_valid || second_word)))
+        else $error("slice table: header read and configuration access in one cycle");
+    end
+  end
+
 endmodule

@@ -1,0 +1,100 @@
+Run r09: north SRAM row and bank islands
+========================================
+
+The two-column floorplan of ``r04`` to ``r08`` left every macro of the
+east column over a channel closed at the core's east edge, and global
+routing never reached zero overflow there. This run replaced it. The
+delay lines and the slice table now stand in a row along the north edge,
+the reference table sits in the south-west corner, and the four banks
+stand back to back in two islands east of the centre, so that every pin
+edge faces open core (see the Havre-ESP floorplan document). The netlist
+is that of ``r08`` (commit fc0dee0, 55,787 cells after the synthesis
+buffers are removed).
+
+Outline
+-------
+
+The core is as wide as the north row and as tall as 52% starting
+utilization then needs:
+
+.. code-block:: text
+
+   floorplan: 55787 cells, cell area 749926 um2, 8 macros, macro area 720269 um2
+   floorplan: core 2250.24 x 1254.96 um, die 2270.40 x 1277.64 um, utilization 52.06%
+
+Tries
+-----
+
+Each try was judged at global routing of its clock tree database, with the
+tracks on the cells' grid and layer adjustments of 0.65, 0.5, 0.15 and
+0.15 on Metal2 to Metal5.
+
+=== ========================================================= ========= ==================== ===================
+Try Change                                                    Placed    Overflow at global   Worst slack at
+                                                              WNS (ns)  routing              global routing (ns)
+=== ========================================================= ========= ==================== ===================
+A   40 um between the islands, the east island at the core    -0.32     4,640 (10 rounds)    not read
+    edge
+B   80 um corridors east of both islands, kept free of        -0.24     599 (10 rounds),     -4.46 before repair,
+    cells, and tie cells grouped by pin position              (TNS      0 (40 rounds)        -2.91 after
+                                                              -4.68)
+C   B, with each SRAM clock pin hung on a tap on its pin      -0.24     0 (40 rounds)        -4.05 before repair,
+    edge's side                                                                              -2.27 after setup
+                                                                                             repair, -4.35 after
+                                                                                             the reroute
+D   C, with the islands 160 um above the south edge instead   -0.15     8,622 (40 rounds)    not read
+    of centred
+=== ========================================================= ========= ==================== ===================
+
+In try A nearly all of the overflow lay on Metal4 over the islands, where
+135 nets ran straight across from one long edge to the other. Many were
+tie nets. The tie grouping of the placement stage took every load's place
+from its instance, so all the tie loads of an SRAM sat at the macro's
+origin, on its back edge. The ties now take the pin's own position and
+start a new group wherever the loads of a column jump more than 40 um.
+With the corridors of try B, 17 nets still crossed after ten rounds, and
+forty rounds removed the overflow.
+
+In try B the SRAM clock pin of bank 3 hung on a tree net whose driver
+stood behind the island, and at global routing the bank was clocked
+1.27 ns after its registers instead of 0.2 ns before them. The clock tree
+stage now takes only taps on the pin edge's side (try C).
+
+Try D gave a larger open region north of the islands but crowded the
+readout, both bank datapaths of the south faces and the output pins into
+one channel, and it overflowed. The centred islands stay.
+
+Worst paths
+-----------
+
+At global routing the worst paths of try C were in the stage 5 twiddle
+multiplier, as in every run since ``r04``:
+
+.. code-block:: text
+
+   Startpoint: u_fft/stage[5].rotation.u_twiddle/shared_coefficient[11]$_DFF_P_
+   Endpoint: u_fft/stage[5].rotation.u_twiddle/imag_part[0][49]$_DFF_P_
+        4.570 v .../shared_coefficient[11]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+        ...    30 cells through u_shared and u_imag
+       14.233 v .../imag_part[0][49]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+       -4.050   slack (VIOLATED)
+
+The path runs through the shared multiplier tree and the last compressor
+levels of the imaginary tree, where the shared pair enters as the addend.
+Placement also split that multiplier between both sides of the east
+island (the shared part south of it, the imaginary part north), and its
+nets detoured round the island and through the crowded band south of it.
+A netlist with the shared pair registered and added in the rounding stage
+instead (commit 845d00c, reverted in 551e0d2) grew by 2,012 cells, needed a
+taller core (1281.42 um) and placed at -0.46 ns, its worst paths now in the
+four-operand add of the rounding stage, so it was not taken further. The
+register-read reply from the banks to the parser (``u_parser/rep_data``,
+-3.85 ns) and the reset release into the bank control registers (-0.49 ns
+against the 7.27 ns limit on ``rst_n``) were the other misses.
+
+Not checked
+-----------
+
+Try C went on to detailed routing (see below). Tries A, B and D were not
+routed. The timing figures at global routing rest on the router's
+estimate.
