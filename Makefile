@@ -106,22 +106,25 @@ early-checks: $(FLOW_BUILD)/5_place.odb
 	signoff run signoff/havre_esp.toml --early $(FLOW_BUILD)/5_place.odb --out $(CI_BUILD)/early
 
 # Clock tree, routing and the final views
-.PHONY: cts groute route final gds signoff
+.PHONY: cts groute route eco final gds signoff
 HANDOFF ?= build/havre_esp
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_1_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_2_eco.odb
 final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
 cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
 groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
+eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
 final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
 $(SUMS)/groute.md5: $(FLOW_BUILD)/6_cts.odb
 $(SUMS)/route.md5: $(FLOW_BUILD)/7_1_groute.odb
+$(SUMS)/eco.md5: $(FLOW_BUILD)/7_route.odb
 $(SUMS)/final.md5: $(FLOW_BUILD)/7_route.odb
 
 $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
@@ -135,6 +138,10 @@ $(FLOW_BUILD)/7_route.odb: $(SUMS)/route.md5
 
 $(FLOW_BUILD)/8_final.odb: export FINAL_DEF = $(FLOW_BUILD)/8_final.def
 $(FLOW_BUILD)/8_final.odb: export FINAL_VERILOG = $(FLOW_BUILD)/8_final.v
+# The repair round on the routed database is kept out of the final views until it improves the worst slack (run r10)
+$(FLOW_BUILD)/7_2_eco.odb: $(SUMS)/eco.md5
+	$(call run_stage,eco,$(FLOW_BUILD)/7_route.odb,$@)
+
 $(FLOW_BUILD)/8_final.odb: $(SUMS)/final.md5
 	$(call run_stage,final,$(FLOW_BUILD)/7_route.odb,$@)
 
@@ -188,9 +195,8 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Picture of the routed layout for the README, written from the final database
+# Picture of the routed layout for the README, drawn by KLayout from the GDS
 .PHONY: picture
-picture: $(HANDOFF)/final.odb
+picture: $(HANDOFF)/final.gds
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(HANDOFF)/final.odb PICTURE_PNG=doc/images/havre_esp_routed.png \
-	  openroad -no_init -exit flow/scripts/picture.tcl
+	$(PYTHON_EXE) scripts/picture.py $(HANDOFF)/final.gds doc/images/havre_esp_routed.png --width 800

@@ -224,6 +224,15 @@ Every macro turns its pin edge to open core. The outline, the macro
 places, the corridors, the pins and the power grid are derived in the
 Havre-ESP floorplan document.
 
+RTL freeze
+----------
+
+The RTL is frozen after run ``r09``. The outline is a die of
+2270.40 x 1277.64 um around a core of 2250.24 x 1254.96 um, which gives
+52.06% starting utilization for the synthesized netlist with its ABC
+buffers removed, and it is fixed in the floorplan settings. A later change
+to the RTL needs a reason from a report, a review or a failing test.
+
 Clocks, reset and scan
 ----------------------
 

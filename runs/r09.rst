@@ -85,16 +85,115 @@ Placement also split that multiplier between both sides of the east
 island (the shared part south of it, the imaginary part north), and its
 nets detoured round the island and through the crowded band south of it.
 A netlist with the shared pair registered and added in the rounding stage
-instead (commit 845d00c, reverted in 551e0d2) grew by 2,012 cells, needed a
+instead (commit dd9528a, reverted in cf6c956) grew by 2,012 cells, needed a
 taller core (1281.42 um) and placed at -0.46 ns, its worst paths now in the
 four-operand add of the rounding stage, so it was not taken further. The
 register-read reply from the banks to the parser (``u_parser/rep_data``,
 -3.85 ns) and the reset release into the bank control registers (-0.49 ns
 against the 7.27 ns limit on ``rst_n``) were the other misses.
 
+Routed run
+----------
+
+Try C was routed by the committed stages (commit f971b40): global routing
+with repair, antenna repair and fill, then detailed routing with two
+rounds of antenna repair, and the final views and GDS.
+
+.. code-block:: text
+
+   route: global routing overflow 0
+   [INFO DRT-0199]   Number of violations = 0.
+   route: antenna round 1, 12 nets
+   route: antenna round 2, 2 nets
+   [INFO ANT-0002] Found 0 net violations.
+   check_tm2: PASSED
+
+=================================== =====================
+Figure                              Try C, routed
+=================================== =====================
+placed cells, fill left out         67,074
+utilization, fill left out          59.96%
+detailed routing violations         0
+antenna violations                  0
+hold buffers at the clock tree      1,013
+=================================== =====================
+
+Sign-off
+--------
+
+A whole sign-off run (``signoff run signoff/havre_esp.toml``) was made on
+these views, from a checkout of commit f971b40, so that the RTL is the one
+that was synthesized. It ended in SIGNOFF FAIL with 23 checks passed. Its
+results:
+
+=========== ======= ========================================================
+Check       Result  Figure or reason
+=========== ======= ========================================================
+lock        pass
+design      pass
+bench       pass    one 128-sample echo every 136 cycles, 0 stalls
+size        pass
+placement   pass
+structure   pass
+grid        pass
+crossings   pass
+parasitics  pass
+corners     pass
+equiv       pass    final netlist against the synthesized one
+coverage    pass
+mutants     pass    one survivor in control logic, as before
+macros      pass
+exceptions  pass
+constrained pass
+sdc         pass
+gatesim     pass    synthesized and final netlists
+power       pass    79.7 mW on the workload
+ir          pass    0.11% (1.35 mV) static drop
+lvs         pass    the SRAMs are the kit's black boxes
+drc         pass    the kit's deck, 58 minutes; density not checked
+record      error   no runs/signoff.csv yet; a later run with ``--record``
+                    wrote it from these views
+antenna     fail    only because signoff/pending still listed antennas;
+                    check_antennas found no violation
+routing     fail    only because signoff/pending still listed routing; the
+                    wires are clean
+slack       fail    setup -6.73 ns at slow in func (522 endpoints), hold
+                    -0.38 ns at fast (67 endpoints), recovery -0.15 ns in
+                    shift
+electrical  fail    262 pins over the slew limit (worst 7.13 ns), 90 over
+                    the capacitance limit (worst 800.8 fF), 4 clock buffers
+                    over the fanout limit of 8
+clocks      fail    clock slew up to 1,127 ps at 58 register clock pins at
+                    the typical corner
+rtl         fail    333 of 6,193 registers differ or have no partner
+=========== ======= ========================================================
+
+The worst setup path is again in the stage 5 twiddle multiplier. The
+nets that cross the east island's row, such as the one into
+``u_fft/stage[5].rotation.u_twiddle/u_shared/_4371_`` (a driver at
+y = 302 um and its load at y = 832 um, both over x = 1,550 um), were routed
+round the island through crowded corridors, and an xor2_1 at the end of
+such a wire gives the slew of 7.13 ns. Four roots of gated clock subtrees
+drive 16 to 32 buffers, because the tree builder's cluster size holds only
+at the leaves.
+
+The rtl check pairs registers by name. The arrays that synthesis maps to
+flip-flops (``u_accum.queue_entry``, the FFT delay lines,
+``u_readout.packer_beat``) come out under other bit names, so 263
+registers have no partner and 70 are paired with the wrong word; the
+bench passes on the same final netlist in gatesim.
+
+The project's own checks on the final layout: the scan shift simulation
+passed (8 chains of 800 and 801 flip-flops), the four-state run passed,
+TopMetal2 spacing and utilization passed, and the clock report failed
+(register skew 0.495 ns at slow and 0.220 ns at fast, against 0.30 and
+0.20 ns).
+
 Not checked
 -----------
 
-Try C went on to detailed routing (see below). Tries A, B and D were not
-routed. The timing figures at global routing rest on the router's
-estimate.
+Tries A, B and D were not routed. The timing figures at global routing
+rest on the router's estimate. The sign-off run was made on commit
+f971b40; the commits after it add only simulation assertions and
+documents, but the slicer's assertion changes that unit's synthesized
+netlist, so the next full run rebuilds it.

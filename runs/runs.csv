@@ -9,3 +9,8 @@ r07a,2026-12-25,e1b714b with working-tree edits,detailed placement (inclusive ba
 r07b,2026-12-25,e1b714b with working-tree edits,detailed placement (P1 with tie cut and column corridor),-0.49,-1.28,not run,9418,not run,2827001
 r07c,2026-12-25,e1b714b with working-tree edits,detailed placement (P2 with channel buffers),-1.31,-262.30,not run,11663,not run,2827001
 r08,2026-12-25,e1b714b with working-tree edits,detailed routing (first round of three; still running),-1.69,-102.53,-0.08,10876,42240 after the first round,2827001
+r09a,2026-12-26,fc0dee0 with working-tree edits,global routing (islands 40 um apart; slack after placement),-0.32,not read,not read,4640,not run,2823961
+r09b,2026-12-26,d2310e1,global routing (80 um corridors; ties by pin position; slack after repair at global routing),-2.91,-259.91,-0.12,0,not run,2823961
+r09c,2026-12-26,f971b40,sign-off of the routed layout (SRAM taps on the pin side; extracted slack),-6.73,-683,-0.38,0,0,2823961
+r09d,2026-12-26,f971b40 with working-tree edits,global routing (islands 160 um above the south edge; slack after placement),-0.15,not read,not read,8622,not run,2823961
+r10,2026-12-26,working tree after d1290fc,repair round on the routed r09 database (own extraction),-7.24,-370.7,-0.54,0,0,2823961

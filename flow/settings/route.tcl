@@ -23,3 +23,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Detailed routing rounds, and rounds of antenna repair after it
 set route_end_iteration 64
 set antenna_rounds 2
+
+# Routed ECO: the buffer that splits a clock net over the fanout limit
+set eco_clock_buffer sg13g2_buf_8
