@@ -5,6 +5,7 @@ source flow/scripts/open.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_REPORTS)
@@ -116,12 +117,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-file delete -force $reports/eco_congestion.rpt
-global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-if {[file exists $reports/eco_congestion.rpt] && [regexp {overflow:[1-9]} [exec cat $reports/eco_congestion.rpt]]} {
-  write_db $::env(STAGE_OUTPUT).failed
-  error "eco: global routing overflows, see $reports/eco_congestion.rpt"
-}
+set overflow [route_globally $congestion_iterations $reports/eco_congestion.rpt]
+stop_on_overflow $overflow 0 $reports/eco_congestion.rpt
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 
 # Fill the rows before detailed routing and connect the new cells' supplies
