@@ -151,4 +151,5 @@ the islands, where 135 nets crossed from one long edge to the other. With
 corridors of 80 um east of both islands, and tie cells that no longer
 serve loads on both sides of an island, the overflow fell to 599 after ten
 rounds and to zero after forty (run ``r09``). The global routing stage
-uses forty rounds for that reason.
+uses forty rounds for that reason, and it routes every net again after
+its repairs.

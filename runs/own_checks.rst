@@ -142,3 +142,39 @@ because it stopped all output.
 The scan simulation has no delays, so it shows the chains' connections
 and the shift function but not shift timing, and capture is not simulated.
 It has not run on a routed netlist.
+
+Runs on the routed layout
+-------------------------
+
+Run ``r09`` gave the first routed layout and GDS, and every own check ran
+on them (``make own-checks`` with the final database and GDS of ``r09``).
+The scan simulation flushed a pattern through all 8 chains of the routed
+netlist in 103 s. The four-state run passed. TopMetal2 spacing passed on
+the GDS, which has no TopMetal2 shape. Utilization was 52.06% at the
+floorplan and 59.96% routed, fill left out. The clock report failed:
+
+.. code-block:: text
+
+   clock_report: slow  registers insertion min 1.263 mean 1.590 max 1.759 ns, skew 0.495 ns
+   clock_report: FAIL register skew 0.495 ns over 0.300 ns
+   clock_report: fast  registers insertion min 0.547 mean 0.692 max 0.768 ns, skew 0.220 ns
+   clock_report: FAIL register skew 0.220 ns over 0.200 ns
+
+The clock report reads parasitics estimated from placement, not the
+extracted wires.
+
+Checks added since
+------------------
+
+============================= ================================================= ========================================
+Check                         Faulty input                                      Result
+============================= ================================================= ========================================
+floorplan check, macro rows   bank 1 turned from MX to R0 on a copy of the      failed: bank 0 and bank 1 not back to
+and islands                   placed database                                   back, and no keep-out round bank 1
+SRAM port assertion           the address compare left out of the assertion     failed in the flush and queue runs
+(esp_sram_2p256x32)
+slice table assertion         the header terms replaced by a constant 1         failed in every run
+(esp_slicer)
+overflow check of global      global routing on an unplaced database            failed: no congestion summary in the
+routing (route_globally)                                                        router's output (GRT-0010)
+============================= ================================================= ========================================

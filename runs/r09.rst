@@ -189,6 +189,24 @@ TopMetal2 spacing and utilization passed, and the clock report failed
 (register skew 0.495 ns at slow and 0.220 ns at fast, against 0.30 and
 0.20 ns).
 
+Rebuild from a clean checkout
+-----------------------------
+
+The same stages were run by ``make final`` from a clean checkout of commit
+d1290fc, whose slicer assertion changes that unit's synthesized netlist.
+Synthesis through the clock tree took 11 minutes and global routing with
+its repairs 28 minutes. Detailed routing then stopped:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The incremental reroute after the repairs had ended congested with only a
+warning and no congestion report, so the stage's check on that report
+passed. The routing stage now routes every net again after the repairs
+and reads the overflow from the router's own summary (commit 8f6a2a7).
+
 Not checked
 -----------
 

@@ -21,10 +21,10 @@ stream pins east of it. Metal5 (light blue) carries most of the long
 east-west wiring.
 
 The block is **not signed off**. It is routed with no router or antenna
-violation, and a whole sign-off run passes 23 checks, DRC and LVS among them, but setup, hold,
-slew, capacitance, clock slew and the RTL comparison fail (run r09). The
-open items are listed below the table, and each failure stands in
-`signoff/pending`.
+violation, and a whole sign-off run passes 23 checks, DRC and LVS among
+them, but setup, hold, slew, capacitance, clock slew and the RTL
+comparison fail (run r09). The open items are listed below the table, and
+each failure stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -66,6 +66,8 @@ fast corner for hold, with 5% derates and the specified uncertainty.
   passes on the same netlist.
 - The placed cell count is twice the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
+- The stages read the SDC through a check that catches the timer's
+  warnings and errors but not a plain Tcl error inside the SDC file.
 - One mutant of the default draw and five of a second draw survive; no
   input within the specification reaches them (record "Bench, coverage and mutants").
 
@@ -110,6 +112,16 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make own-checks` | the project's own checks: scan shift simulation, four-state run, clock report, TopMetal2 spacing, utilization |
 | `make signoff` | every stage from a clean checkout to GDS, then the full sign-off and the own checks |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
+
+`make signoff` has not yet run from end to end. From a clean checkout of
+commit d1290fc on this 15-core machine, with other runs sharing it, the
+flow took 11 minutes from synthesis through the clock tree and 28 minutes
+for global routing with its repairs, and then stopped in detailed routing
+(DRT-0352, congested guides after the incremental reroute); commit 8f6a2a7
+routes every net again after the repairs to remove that cause. Detailed
+routing with two antenna rounds took 48 minutes in run r09, and the sign-
+off run of r09 took 58 minutes, nearly all of it DRC. The figures in the
+table come from run r09, built from commit f971b40.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
