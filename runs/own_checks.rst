@@ -177,4 +177,6 @@ slice table assertion         the header terms replaced by a constant 1         
 (esp_slicer)
 overflow check of global      global routing on an unplaced database            failed: no congestion summary in the
 routing (route_globally)                                                        router's output (GRT-0010)
+SDC read check of every       a copy of the functional SDC that reads an        failed: can't read "no_such_variable"
+stage (open.tcl)              undefined variable                                (the check passed it before)
 ============================= ================================================= ========================================

@@ -17,13 +17,12 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Read the constraints, stopping on any name that matches nothing
-with_output_to_variable sdc_messages {
-  read_sdc $::env(FLOW_SDC)
-}
+# Read the constraints, stopping on any name that matches nothing. The body is a string because
+# with_output_to_variable runs it in a scope of its own and returns a Tcl error as its result.
+set sdc_result [with_output_to_variable sdc_messages "read_sdc $::env(FLOW_SDC)"]
 puts -nonewline $sdc_messages
-if {[regexp {WARNING|ERROR} $sdc_messages]} {
-  error "stage: $::env(FLOW_SDC) does not read cleanly"
+if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
+  error "stage: $::env(FLOW_SDC) does not read cleanly $sdc_result"
 }
 
 # Free the scan controls, so that repair also sees the scan paths at the functional period

@@ -66,8 +66,6 @@ fast corner for hold, with 5% derates and the specified uncertainty.
   passes on the same netlist.
 - The placed cell count is twice the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
-- The stages read the SDC through a check that catches the timer's
-  warnings and errors but not a plain Tcl error inside the SDC file.
 - One mutant of the default draw and five of a second draw survive; no
   input within the specification reaches them (record "Bench, coverage and mutants").
 
