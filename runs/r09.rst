@@ -207,6 +207,33 @@ warning and no congestion report, so the stage's check on that report
 passed. The routing stage now routes every net again after the repairs
 and reads the overflow from the router's own summary (commit 8f6a2a7).
 
+The stage was run again on the same clock tree database with that
+change. Both full routes ended with no overflow, and the route after the
+repairs also gave far better timing than the incremental reroute had:
+
+.. code-block:: text
+
+   route: global routing overflow 0
+   route: after repair at global routing
+   worst slack max -0.99
+   worst slack min -0.22
+   tns max -23.88
+
+=================================== ================== ==================
+Figure at global routing            incremental        full route after
+                                    reroute (try C)    repair (d1290fc)
+=================================== ================== ==================
+worst setup slack before repair     -4.05 ns           -2.66 ns
+worst setup slack after repair      -4.35 ns           -0.99 ns
+setup TNS after repair              -290.3 ns          -23.9 ns
+worst hold slack after repair       -0.23 ns           -0.22 ns
+=================================== ================== ==================
+
+The two columns come from different netlists (the slicer differs), so the
+comparison is not exact. Detailed routing of this database was still
+running when this record was written, so it has no routed or sign-off
+figures.
+
 Not checked
 -----------
 

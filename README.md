@@ -57,7 +57,10 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 - Setup misses by up to 6.73 ns at slow, mostly in the stage 5 twiddle
   multiplier, whose nets cross the east island's row and are routed round
   it. Slew (262 pins), capacitance (90 pins) and clock slew (58 pins) miss
-  on the same nets. Hold misses by 0.38 ns at fast.
+  on the same nets. Hold misses by 0.38 ns at fast. Global routing now
+  routes every net again after its repairs, which brought the estimate at
+  that stage from -4.35 ns to -0.99 ns on a rebuild (record r09); that
+  database has not yet been routed in detail or signed off.
 - Four roots of gated clock subtrees drive 16 to 32 buffers, over the
   fanout limit of 8, and the register clock arrivals spread 0.495 ns at
   slow (the clock report allows 0.30 ns).
