@@ -14,3 +14,4 @@ r09b,2026-12-26,d2310e1,global routing (80 um corridors; ties by pin position; s
 r09c,2026-12-26,f971b40,sign-off of the routed layout (SRAM taps on the pin side; extracted slack),-6.73,-683,-0.38,0,0,2823961
 r09d,2026-12-26,f971b40 with working-tree edits,global routing (islands 160 um above the south edge; slack after placement),-0.15,not read,not read,8622,not run,2823961
 r10,2026-12-26,working tree after d1290fc,repair round on the routed r09 database (own extraction),-7.24,-370.7,-0.54,0,0,2823961
+r09e,2026-12-26,8f6a2a7 (clean checkout),global routing after repair (every net routed again),-0.99,-23.88,-0.22,0,not run,2823961
