@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: 34,000 placed standard cells, taken twice as the synthesis ceiling
+# planned size: the estimate of 34,000 cells, taken twice; synthesis may give 1.5 times this
 cells = 68000
 
 [limits]
@@ -60,11 +60,22 @@ modes = ["func", "shift"]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# sustained workload: one echo of N samples with its header every N + 8 cycles, no backpressure
+# sustained workload: one echo of N samples with its header every N + 8 cycles, no backpressure (N = 128 at RTL freeze)
 [[goal]]
 figure = "bench_echo_cycles"
-max = 264
+max = 136
 
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# pulse start: the first sample mixed no more than 12 cycles after the header's last beat
+[[goal]]
+figure = "bench_max_pulse_start_cycles"
+max = 12
+
+# outline fixed at RTL freeze: 2270.40 x 1277.64 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2900700
+max = 2900800
