@@ -28,7 +28,7 @@ place-report: $(FLOW_REPORTS)/place_paths.rpt
 # Record the content of each stage's inputs, the previous database included; a sum file changes only when its content does
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGE_COMMON := $(DESIGN_CONFIG) flow/config.mk flow/scripts/open.tcl $(SDC_FILES)
-synth_INPUTS := $(DESIGN_CONFIG) flow/config.mk design.json $(VERILOG_FILES)
+synth_INPUTS := $(DESIGN_CONFIG) flow/config.mk flow/scripts/synth_arrays.tcl design.json $(VERILOG_FILES)
 floorplan_INPUTS := $(STAGE_COMMON) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/check_macros.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/1_synth.odb
 pdn_INPUTS := $(STAGE_COMMON) flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
 scan_INPUTS := $(STAGE_COMMON) flow/scripts/scan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/3_pdn.odb

@@ -42,6 +42,9 @@ export SYNTH_ARGS = -booth
 # The sine and twiddle tables are constant arrays that map to logic, and the largest holds 7,424 bits
 export SYNTH_MEMORY_MAX_BITS = 16384
 
+# Map register arrays word by word, so that their flip-flops keep the RTL index
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_arrays.tcl
+
 # Layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

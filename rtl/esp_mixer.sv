@@ -258,6 +258,7 @@ module esp_mixer (
 
   // The header beat lies two cycles before hdr_valid, so a first sample
   // that followed it at once must be mixed while the age is at most 10.
+`ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (mix_valid && mix_start) begin
@@ -265,5 +266,6 @@ module esp_mixer (
         else $error("pulse start: first product %0d cycles after the header beat", header_age + 2);
     end
   end
+`endif
 
 endmodule

@@ -185,6 +185,7 @@ module esp_refgen (
   end
 
   // Check that header reads and accesses never meet
+`ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
@@ -192,5 +193,6 @@ module esp_refgen (
         else $error("reference table: header read and configuration access in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -350,6 +350,7 @@ module esp_slicer #(
   end
 
   // Check that header reads and configuration accesses never meet
+`ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
@@ -357,5 +358,6 @@ module esp_slicer #(
         else $error("slice table: header read and configuration access in one cycle");
     end
   end
+`endif
 
 endmodule

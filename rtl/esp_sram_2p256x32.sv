@@ -54,11 +54,13 @@ module esp_sram_2p256x32 (
   );
 
   // Check that no edge reads and writes one word, since the macro has no conflict handling
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     assert (!(a_men && a_ren && b_men && b_wen && a_addr == b_addr))
       else $error("sram: port A reads word %0d while port B writes it", a_addr);
     assert (!(b_men && b_ren && a_men && a_wen && a_addr == b_addr))
       else $error("sram: port B reads word %0d while port A writes it", a_addr);
   end
+`endif
 
 endmodule
