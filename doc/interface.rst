@@ -423,7 +423,7 @@ readout of a closed cell, output free      within 32 cycles on a bank with no
                                            accumulation, otherwise within
                                            3(N + 8) + 64 cycles
 reply leaves, output free                  its last beat by the 15th ready cycle
-                                           after the read's last beat + 10
+                                           after the read's last beat + 11
 register read                              returns the value that the register
                                            holds 5 cycles after the read's last
                                            beat; an accumulator event (an

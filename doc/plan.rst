@@ -80,6 +80,13 @@ the same schedule. The FFT delay lines and the accumulator banks accept
 accesses only while ``memtest_active`` is high, and the parser refuses the
 others itself.
 
+The FFT delay lines, the slice table and the accumulator banks lie far
+from the parser, so the wire that carries their answers gets a cycle of
+its own. The parser registers the OR of the answers (``answer_hold``) with
+no other logic in that cycle, holds the register value that the read
+sampled beside it (``register_hold``), and selects ``rep_data`` one cycle
+later.
+
 Front end to back end
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -102,7 +109,7 @@ clearing         1     accum, parser  clear running; resets to 1
 pipe_idle        1     back, parser   no pulse in flight and the readout idle
 overrun          1     accum, parser  one echo dropped as an overrun
 rep_reserve      1     parser, readout a read has taken a reply place
-rep_push         1     parser, readout reply data ready, four cycles after the access
+rep_push         1     parser, readout reply data ready, five cycles after the access
 rep_refused      1     parser, readout the read was refused
 rep_target       4     parser, readout target of the read
 rep_addr         8     parser, readout address of the read

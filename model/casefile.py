@@ -57,10 +57,21 @@ def packet_lines(packets):
     return lines
 
 
+def deadline_lines(result):
+    """Stimulus line by which each reply's last beat must be out, counting the reset lines."""
+    starts = []
+    line = 0
+    for cycles in result.segment_cycles:
+        starts.append(line + 1)
+        line += 1 + cycles
+    return [len(result.reply_deadlines)] + [starts[segment] + cycle for segment, cycle in result.reply_deadlines]
+
+
 def write_expected(directory, result, generator):
     os.makedirs(directory, exist_ok=True)
     write_hex(os.path.join(directory, "replies.hex"), packet_lines(result.replies), generator)
     write_hex(os.path.join(directory, "replies_mask.hex"), packet_lines(result.reply_masks), generator)
+    write_hex(os.path.join(directory, "reply_deadlines.hex"), deadline_lines(result), generator)
     write_hex(os.path.join(directory, "readouts.hex"), packet_lines(result.readouts), generator)
 
 

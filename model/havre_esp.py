@@ -29,7 +29,7 @@ READOUT_SEND_CYCLES = 15
 
 # Reply bounds with the data back after the access and at most one readout packet ahead
 REPLY_BEATS = 2
-REPLY_LATENCY = 10
+REPLY_LATENCY = 11
 REPLY_SEND_CYCLES = 15
 REPLY_PLACES = 4
 
@@ -93,6 +93,7 @@ class CaseResult:
     def __init__(self):
         self.replies = []
         self.reply_masks = []
+        self.reply_deadlines = []
         self.readouts = []
         self.noops = 0
         self.segment_cycles = []
@@ -616,6 +617,7 @@ class Segment:
             data = 0 if reply.refused else reply.data
             self.result.replies.append(reply_packet(reply.refused, reply.target, reply.address, data))
             self.result.reply_masks.append([MASK64, reply.mask])
+            self.result.reply_deadlines.append((self.index, reply.sent_last))
         for entry in self.entries:
             if self.ends_with_reset:
                 if entry.sent_first > final:

@@ -120,12 +120,14 @@ module esp_parser #(
   logic [2:0]  reserved;
   logic        queue_full;
 
-  logic        reply_pending [4];
-  logic        reply_refused [4];
-  logic        reply_register [4];
-  logic [3:0]  reply_target [4];
-  logic [7:0]  reply_addr [4];
+  logic        reply_pending [5];
+  logic        reply_refused [5];
+  logic        reply_register [5];
+  logic [3:0]  reply_target [5];
+  logic [7:0]  reply_addr [5];
   logic [31:0] register_value;
+  logic [31:0] register_hold;
+  logic [63:0] answer_hold;
 
   logic        memtest_request;
   logic        memtest_wait;
@@ -412,16 +414,16 @@ module esp_parser #(
   // Delay the reply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++) begin
+      for (int stage = 0; stage < 5; stage++) begin
         reply_pending[stage] <= 1'b0;
       end
       rep_push <= 1'b0;
     end else begin
       reply_pending[0] <= read_start;
-      for (int stage = 1; stage < 4; stage++) begin
+      for (int stage = 1; stage < 5; stage++) begin
         reply_pending[stage] <= reply_pending[stage-1];
       end
-      rep_push <= reply_pending[3];
+      rep_push <= reply_pending[4];
     end
   end
 
@@ -430,7 +432,7 @@ module esp_parser #(
     reply_register[0] <= word_target == 4'd0;
     reply_target[0]   <= word_target;
     reply_addr[0]     <= word[7:0];
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 5; stage++) begin
       reply_refused[stage]  <= reply_refused[stage-1];
       reply_register[stage] <= reply_register[stage-1];
       reply_target[stage]   <= reply_target[stage-1];
@@ -455,17 +457,26 @@ module esp_parser #(
     endcase
   end
 
+  // Hold the answers for a cycle
+  // Register the OR of the answers on its own, free of parser logic, so that
+  // the placer can set it part way along the wire from the answering units.
+  // Hold the register value beside it to keep its sampling cycle.
+  always_ff @(posedge clk) begin
+    answer_hold   <= cfg_rdata_in;
+    register_hold <= register_value;
+  end
+
   // Form the reply
   // A refused read issues no access, so no unit answers it and the OR of
   // the answers is zero in its cycle.
   always_ff @(posedge clk) begin
-    rep_refused <= reply_refused[3];
-    rep_target  <= reply_target[3];
-    rep_addr    <= reply_addr[3];
-    if (reply_register[3]) begin
-      rep_data <= {32'd0, register_value};
+    rep_refused <= reply_refused[4];
+    rep_target  <= reply_target[4];
+    rep_addr    <= reply_addr[4];
+    if (reply_register[4]) begin
+      rep_data <= {32'd0, register_hold};
     end else begin
-      rep_data <= cfg_rdata_in;
+      rep_data <= answer_hold;
     end
   end
 
@@ -571,6 +582,7 @@ module esp_parser #(
   end
 
   // Check the interfaces
+`ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
@@ -584,5 +596,6 @@ module esp_parser #(
         else $error("parser: reply place released with none taken");
     end
   end
+`endif
 
 endmodule

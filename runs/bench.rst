@@ -1,17 +1,18 @@
 Bench, coverage and mutants
 ===========================
 
-The sign-off command ran the bench, coverage and mutant checks on the RTL
-at commit de4c3cf (``signoff run signoff/havre_esp.toml --only
-bench,coverage,mutants``), with FFT_POINTS = 128.
+In the bench run of this change, the sign-off command ran the bench,
+coverage and mutant checks on the RTL with the reply pipeline one stage
+longer (``signoff run signoff/havre_esp.toml --only bench``, then ``--only
+coverage`` and ``--only mutants``), with FFT_POINTS = 128.
 
 .. code-block:: text
 
-   PASS  bench        11 of 11 items passed, 15 s
-   PASS  coverage     3 of 3 items passed, 19 s
-   PASS  mutants      2 of 2 items passed, 167 s
+   PASS  bench        11 of 11 items passed, 18 s
+   PASS  coverage     3 of 3 items passed, 20 s
+   PASS  mutants      2 of 2 items passed, 260 s
            note: survivor 110 (control): rtl/esp_fft_butterfly.sv:69: u_fft.stage[2].u_butterfly.out_valid is never reset
-   figures: bench_stall_cycles=0 bench_echo_cycles=136
+   figures: bench_stall_cycles=0 bench_echo_cycles=136 bench_pulse_start_cycles=9
 
 ========================= ========
 Figure                    Value
@@ -23,8 +24,53 @@ mutants caught, all       30 of 30
 mutants caught, control   19 of 20
 echo period (workload)    136 cycles
 input stalls (workload)   0
-RTL simulation, all runs  0.84 s
+pulse start, all runs     9 to 10 cycles
+RTL simulation, all runs  1.06 s
 ========================= ========
+
+Pulse start and reply bound
+---------------------------
+
+Every run now prints ``FIGURE pulse_start_cycles``, the largest pulse
+start of its echoes, and the sign-off command takes the largest over the
+runs as ``bench_max_pulse_start_cycles`` (10 cycles, against the limit of
+12). The bench cannot see inside the design, so it measures at the input
+port the cycles from the header's last beat to the first sample beat and
+adds the mixer's fixed 8-cycle path from that beat to the output register.
+A probe build outside the repository compared this with the mixer's own
+start flag on the workload, reset, errors and backpressure runs: every
+pulse that the mixer flagged matched, and the two backpressure pulses whose
+first sample came 2 cycles after the header matched the first rise of the
+mixer's output valid at 10 cycles. The 8-cycle path itself is therefore
+taken from the design and is not measured by the bench. Echoes that the
+design drops whole are counted as well (two in the errors run), because
+the bench does not track the drops. The assertion in the mixer still
+checks every pulse whose first sample follows its header directly.
+
+The replies now carry a bound each. The model writes, beside the expected
+replies, the stimulus line by which each reply's last beat must be out
+(the 15th ready cycle after the read's last beat + 11), and the bench fails
+a reply that comes later. On this RTL every reply met its bound with 4
+cycles to spare at the least (queue and memtest runs) and 15 with the
+output free. The RTL before the change passes the same cases with 16
+cycles to spare, since the bound is an upper one, so the bench does not
+fail on the earlier reply timing.
+
+Each new check was seen to fail once on a bad input:
+
+* A copy of the limits with ``bench_echo_cycles`` at most 135 and
+  ``bench_max_pulse_start_cycles`` at most 9 (``--only bench,goals``)
+  failed both goals: ``fail bench_echo_cycles: 136 (at most 135)`` and
+  ``fail bench_max_pulse_start_cycles: 10 (at most 9)``.
+* The workload case with every reply bound moved 16 cycles earlier made
+  the bench stop with ``reply 0 (output packet 19) out 1 cycles after its
+  bound`` and ``BENCH FAIL``.
+* The model's unit tests of the reply bound fail with the earlier reply
+  latency of 10.
+
+With the unchanged limits, ``--only bench,goals`` passed the three bench
+goals and stopped on ``die_area_um2``, which needs a layout and was not
+run here.
 
 How the bench got here
 ----------------------

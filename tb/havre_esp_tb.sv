@@ -16,6 +16,11 @@ module havre_esp_tb;
   localparam int QUIET_CYCLES = 600;
   localparam int STEADY_SKIP = 4;
 
+  // A first sample accepted in the cycle after the header's last beat is
+  // loaded into the mixer's output register 8 cycles later. The delay line
+  // is fixed, so a later sample is mixed as many cycles after its own beat.
+  localparam int SAMPLE_TO_PRODUCT = 8;
+
   localparam logic [63:0] READOUT_HEADER_FIELDS = 64'hFF01_001F_0000_0000;
   localparam logic [63:0] REPLY_HEADER_FIELDS = 64'hFF80_000F_0000_00FF;
 
@@ -71,10 +76,12 @@ module havre_esp_tb;
   logic [63:0] stim [FILE_LINES];
   logic [63:0] reply_words [REPLY_BEATS];
   logic [63:0] reply_masks [REPLY_BEATS];
+  int          reply_deadlines [REPLY_BEATS / 2];
   logic [63:0] readout_words [READOUT_BEATS];
   int          stim_lines;
   int          stim_end;
   int          stim_beats;
+  int          line_cycles [FILE_LINES];
   int          reply_total;
   int          readout_total;
 
@@ -102,6 +109,11 @@ module havre_esp_tb;
   int          echo_last_cycle;
   int          echo_spacing_min;
   int          echo_spacing_max;
+  int          echo_beat;
+  int          header_last_cycle;
+  int          pulses;
+  int          pulse_start_min;
+  int          pulse_start_max;
   int          configs;
   int          stall_cycles;
   logic        stall_reported;
@@ -116,6 +128,7 @@ module havre_esp_tb;
   int          joined;
   int          superseded;
   int          reply_count;
+  int          reply_margin_min;
   int          readout_count;
   logic        hold_pending;
   logic [63:0] hold_data;
@@ -251,6 +264,14 @@ module havre_esp_tb;
     for (int i = 0; i < 2 * reply_total; i++) begin
       reply_masks[i] = scratch_low[1 + i];
     end
+    load_file("reply_deadlines.hex", lines);
+    if (scratch_low[0] != 64'(reply_total) || lines != 1 + reply_total) begin
+      fail($sformatf("reply_deadlines.hex: %0d replies in %0d lines, replies.hex has %0d",
+                     scratch_low[0], lines, reply_total));
+    end
+    for (int i = 0; i < reply_total; i++) begin
+      reply_deadlines[i] = int'(scratch_low[1 + i]);
+    end
 
     // readouts
     load_file("readouts.hex", lines);
@@ -335,6 +356,7 @@ module havre_esp_tb;
 
     // play one stimulus line
     word = stim[line_index];
+    line_cycles[line_index] = cycle;
     case (word[63:60])
       4'd0: begin
         s_axis_tdata = word[31:0];
@@ -366,8 +388,24 @@ module havre_esp_tb;
     end
   endtask
 
+  // Give the cycle by which a reply's last beat must be out. Lines not yet
+  // played are one cycle apart, because a reply's bound never crosses a reset.
+  function automatic int deadline_cycle(input int line);
+    if (line < line_index) begin
+      return line_cycles[line];
+    end
+    if (phase == PHASE_DRAIN || phase == PHASE_QUIET) begin
+      return drain_start + line - stim_end;
+    end
+    if (phase == PHASE_PLAY) begin
+      return cycle + line - (line_index - 1);
+    end
+    return cycle + 1 + line - line_index;
+  endfunction
+
   task automatic check_reply();
     int base;
+    int deadline;
     base = 2 * reply_count;
 
     // format from the interface
@@ -390,6 +428,16 @@ module havre_esp_tb;
       if (((packet[beat] ^ reply_words[base + beat]) & reply_masks[base + beat]) != '0) begin
         fail_beat("reply", reply_count, beat, reply_words[base + beat], packet[beat], reply_masks[base + beat]);
       end
+    end
+
+    // latency bound
+    deadline = deadline_cycle(reply_deadlines[reply_count]);
+    if (deadline - cycle < reply_margin_min) begin
+      reply_margin_min = deadline - cycle;
+    end
+    if (cycle > deadline) begin
+      fail($sformatf("reply %0d (output packet %0d) out %0d cycles after its bound, stimulus data line %0d",
+                     reply_count, output_packets, cycle - deadline, reply_deadlines[reply_count] + 1));
     end
     reply_count++;
   endtask
@@ -464,6 +512,7 @@ module havre_esp_tb;
     logic in_reset;
     logic input_transfer;
     logic output_transfer;
+    int   pulse_start;
 
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog: the run has taken %0d cycles", cycle));
@@ -490,7 +539,9 @@ module havre_esp_tb;
     input_transfer = rst_n && s_axis_tvalid && s_axis_tready;
     if (input_transfer) begin
       if (input_state == INPUT_IDLE) begin
+        echo_beat = -1;
         if (s_axis_tdata[31:28] == 4'h1) begin
+          echo_beat = 0;
           if (echoes == STEADY_SKIP) begin
             echo_first_cycle = cycle;
           end else if (echoes > STEADY_SKIP) begin
@@ -505,6 +556,23 @@ module havre_esp_tb;
           echoes++;
         end else if (s_axis_tdata[31:28] == 4'h2 || s_axis_tdata[31:28] == 4'h3) begin
           configs++;
+        end
+      end else if (input_state == INPUT_BUSY && echo_beat >= 0) begin
+        echo_beat++;
+      end
+
+      // pulse start, from the header's last beat to the first product
+      if (input_state != INPUT_DROP && echo_beat == 1) begin
+        header_last_cycle = cycle;
+      end
+      if (input_state != INPUT_DROP && echo_beat == 2) begin
+        pulse_start = cycle - header_last_cycle + SAMPLE_TO_PRODUCT;
+        pulses++;
+        if (pulse_start < pulse_start_min) begin
+          pulse_start_min = pulse_start;
+        end
+        if (pulse_start > pulse_start_max) begin
+          pulse_start_max = pulse_start;
         end
       end
       input_state = s_axis_tlast ? INPUT_IDLE : (input_state == INPUT_DROP ? INPUT_DROP : INPUT_BUSY);
@@ -586,6 +654,11 @@ module havre_esp_tb;
     echo_last_cycle = 0;
     echo_spacing_min = 32'h7FFF_FFFF;
     echo_spacing_max = 0;
+    echo_beat = -1;
+    header_last_cycle = 0;
+    pulses = 0;
+    pulse_start_min = 32'h7FFF_FFFF;
+    pulse_start_max = 0;
     configs = 0;
     stall_cycles = 0;
     stall_reported = 1'b0;
@@ -597,6 +670,7 @@ module havre_esp_tb;
     joined = 0;
     superseded = 0;
     reply_count = 0;
+    reply_margin_min = 32'h7FFF_FFFF;
     readout_count = 0;
     hold_pending = 1'b0;
     hold_data = '0;
@@ -666,8 +740,18 @@ module havre_esp_tb;
              test_name, cycle, echoes, configs, resets);
     $display("summary: %0d replies and %0d readouts matched, %0d no-op and %0d joined packets, %0d superseded",
              reply_count, readout_count, noops, joined, superseded);
+    if (reply_count > 0) begin
+      $display("summary: every reply inside its latency bound, %0d cycles to spare at the least", reply_margin_min);
+    end
     if (test_name == "workload") begin
       report_figures();
+    end
+    if (pulses > 0) begin
+      $display("pulse start: %0d pulses with samples, first product %0d to %0d cycles after the header",
+               pulses, pulse_start_min, pulse_start_max);
+      $display("FIGURE pulse_start_cycles %0d", pulse_start_max);
+    end else if (echoes > 0) begin
+      fail($sformatf("%0d echoes in, none with a sample to measure the pulse start", echoes));
     end
     $display("BENCH PASS");
     $finish;

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import (SINE, AmbiguousTiming, Drive, End, Reset, SpecGap, bins_in_order, boundaries, fft,  # noqa: E402
                    mix, power, reference, run_case, sine, slice_map, twiddle)
-from model.casefile import decode, encode  # noqa: E402
+from model.casefile import deadline_lines, decode, encode  # noqa: E402
 from model.havre_esp import CaseResult, Pulse, Segment  # noqa: E402
 from model.packets import (echo_packet, read_packet, reference_word, slice_words,  # noqa: E402
                            write_packet)
@@ -213,6 +213,27 @@ def test_reply_queue_drops_under_a_stall():
     result = run_case(ops)
     assert len(result.replies) == 5
     assert result.replies[-1][1] == 2
+
+
+def test_reply_bound_counts_ready_cycles_from_the_eleventh():
+    # Read at cycle 1, so the 15th ready cycle from cycle 12 is cycle 26
+    free = run_case(drive_packets([read_packet(0, 0)]) + [End()])
+    assert free.reply_deadlines == [(0, 26)]
+
+    # Ready stays low to the end at cycle 22, so the no-op packet ends by 30 and the reply by 45
+    stalled = run_case(drive_packets([read_packet(0, 0)], ready=False) + [End()])
+    assert stalled.reply_deadlines == [(0, 45)]
+
+
+def test_reply_deadlines_count_the_reset_lines():
+    first = drive_packets([read_packet(0, 0)], gap=40)
+    second = drive_packets([read_packet(0, 1)])
+    ops = first + second + [End()]
+    result = run_case(ops)
+    assert result.reply_deadlines == [(0, 26), (1, 26)]
+    lines = deadline_lines(result)
+    assert lines == [2, 27, 70]
+    assert isinstance(ops[lines[2] - 26 - 1], Reset)
 
 
 def test_ambiguous_reads_are_refused():
