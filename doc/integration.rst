@@ -3,14 +3,14 @@ Havre-ESP integration notes
 
 Havre-ESP is hardened as one flat block, ``havre_esp``, on IHP SG13G2. It
 sits on the chip between the receiver interface block and the science data
-formatter, with both neighbors' stream ports running along one chip-level
-channel below its south edge. This note gives what you need to place the
-block, connect its pins and power, and read its views into the chip.
+formatter, and both neighbors' stream ports run along one chip-level
+channel below its south edge. You place it, connect its pins and its
+TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
-The figures below come from the run ``r04`` described under ``runs/``. The
-outline is derived from the synthesized area and will be fixed at RTL
-freeze, so the coordinates can still move until then. The pin order and
-the edges will not.
+Every figure here comes from the hand-off views of the final database of
+run ``r09``, written and read in as described in the hand-off record under
+``runs/``. Run ``r09`` is not signed off. Its open items stand in
+``signoff/pending``, and the ones that reach the chip are given below.
 
 Outline
 -------
@@ -18,8 +18,8 @@ Outline
 ============== =================================================
 Item           Value
 ============== =================================================
-Die            2041.44 x 1421.28 um, origin at the lower left
-Core           (10.08, 11.34) to (2031.36, 1409.94) um
+Die            2270.40 x 1277.64 um, origin at the lower left
+Core           (10.08, 11.34) to (2260.32, 1266.30) um
 Orientation    R0, south edge at y = 0
 Macros         eight SRAMs, all inside the core, none on the south edge
 ============== =================================================
@@ -27,136 +27,86 @@ Macros         eight SRAMs, all inside the core, none on the south edge
 Pins
 ----
 
-Every signal pin is a rectangle of 0.30 x 1.00 um at the die edge. The
-stream pins are on Metal2 at the south edge and the clock, reset and scan
-pins are on Metal3 at the west edge. Pins in one group stand 3.36 um apart.
+Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
+edge, and pins in one group stand 3.36 um apart. The stream pins are on
+Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
+at the west edge. No pin is on the north or east edge. The positions below
+are pin centres along the edge, as built in ``r09``.
 
-=================== ====== ======================== ============== =========================
-Group               Edge   Order                    First pin      Last pin
-=================== ====== ======================== ============== =========================
-input stream        south  west to east, see below  x = 305.76 um  x = 420.00 um
-output stream       south  west to east, see below  x = 1569.12 um x = 1790.88 um
-clock, reset, scan  west   south to north           y = 141.12 um  y = 204.96 um
-=================== ====== ======================== ============== =========================
+=================== ====== ======= ===== ================ ================
+Group               Edge   Layer   Pins  First pin        Last pin
+=================== ====== ======= ===== ================ ================
+input stream        south  Metal2  35    x = 722.400 um   x = 836.640 um
+output stream       south  Metal2  67    x = 1327.200 um  x = 1548.960 um
+clock, reset, scan  west   Metal3  20    y = 594.720 um   y = 658.560 um
+=================== ====== ======= ===== ================ ================
 
-The input stream lies in the west half of the south edge, under the
-parser, and the output stream lies in the east half, under the readout
-packer. The pin position given is the pin's centre along its edge.
+The input stream lies in the west half of the south edge and the output
+stream in the east half. The pin table ``havre_esp_pins.txt`` gives every
+port with its direction, edge, layer and centre. On the west edge the order
+from south to north is ``clk_core``, ``rst_n``, ``scan_mode``, ``scan_en``,
+then ``scan_in[i]`` and ``scan_out[i]`` in pairs for chain 0 to chain 7.
 
 Neighbors' port order
 ---------------------
 
-The receiver interface block and the formatter place their stream ports
-along the chip-level channel below the block in the same order as the
-pins above them, so that the channel wiring runs straight down without
-crossing. From west to east the order of each group is:
+The south pins are placed in the order of the neighbors' port lists, so
+that the channel wiring runs straight down without crossing. Each list
+below is one neighbor's stream port list in the order in which its ports
+reach the channel, written with the name of the ``havre_esp`` port that
+each one joins. The pin order was taken from these lists unchanged: the
+first entry is the westmost pin and every later entry is the next pin to
+the east. The floorplan settings place the pins in this order, and ``make
+handoff-check`` reads these two tables and fails if the as-built order
+differs.
 
-1. ``tvalid``
-2. ``tlast``
-3. ``tready``
-4. ``tdata`` from bit 0 upwards
+Receiver interface block, output stream, west to east:
 
-This gives ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
-``s_axis_tdata[0]`` to ``s_axis_tdata[31]`` for the receiver's ports and
-``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tdata[0]``
-to ``m_axis_tdata[63]`` for the formatter's ports. On the west edge the
-order from south to north is ``clk_core``, ``rst_n``, ``scan_mode``,
-``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs for chain 0
-to chain 7.
+======== ===========================================
+Position Port
+======== ===========================================
+1        s_axis_tvalid
+2        s_axis_tlast
+3        s_axis_tready
+4 to 35  s_axis_tdata[0] to s_axis_tdata[31]
+======== ===========================================
 
-Power
+Science data formatter, input stream, west to east:
+
+======== ===========================================
+Position Port
+======== ===========================================
+1        m_axis_tvalid
+2        m_axis_tlast
+3        m_axis_tready
+4 to 67  m_axis_tdata[0] to m_axis_tdata[63]
+======== ===========================================
+
+Views
 -----
 
-The block's supply pins are its TopMetal1 straps, 3 um wide, running the
-full core height from about y = 10.7 um to y = 1410.6 um. There are 53 VDD
-straps and 54 VSS straps.
+``make handoff`` writes the views from the final database, in
+``build/havre_esp/views/``. OpenROAD runs ``flow/scripts/handoff.tcl`` once
+for each step, and each step reads the Liberty of one corner only, because
+with both corners loaded the fast model gets the slow arcs. The logs are
+``9_handoff_*.log`` in ``build/flow/logs/``. The target fails if a view is
+missing or empty, if the database has a signal net without wires, or if
+an SDC does not read cleanly.
 
-===== ================================ ========
-Net   Strap centres                    Pitch
-===== ================================ ========
-VDD   x = 38.43 um, then every 37.8 um 37.8 um
-VSS   x = 19.53 um, then every 37.8 um 37.8 um
-===== ================================ ========
-
-The block uses no TopMetal2, so you can run the chip's TopMetal2 grid over
-it in any direction and drop TopVia2 onto the straps. The SRAMs' VDD! and
-VDDARRAY! pins are tied to VDD and VSS! to VSS inside the block. The static
-drop limit of 3% per rail covers the chip and the block together, so your
-share of it must leave room for the block's own drop.
-
-Layers
-------
-
-Signals inside the block use Metal1 to Metal5. Over each SRAM only Metal5
-carries signals, and Metal5 also holds the SRAMs' power straps there.
-TopMetal1 holds only the supply straps. Nothing of the block is on
-TopMetal2.
-
-Timing
-------
-
-The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
-and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
-The constraints are in ``constraints/``, one file per mode:
-``havre_esp_func.sdc`` and ``havre_esp_shift.sdc``, which both read
-``havre_esp_ports.sdc``. They assume a ``sg13g2_buf_2`` driving every input
-and these port budgets, counted from the mean clock arrival at the block's
-registers:
-
-============================== ================== =========== =========
-Ports                          Mode               Max (ns)    Min (ns)
-============================== ================== =========== =========
-s_axis_* inputs and tready     func               2.9         0.0
-m_axis_* outputs and tready    func               3.6         0.0
-scan_in, scan_out              shift              10.0        0.0
-============================== ================== =========== =========
-
-Output loads are 10 fF, and 30 fF on ``m_axis_*`` and ``scan_out``. In
-functional mode ``scan_mode`` and ``scan_en`` must be held low. ``rst_n`` is
-asserted asynchronously and released through the block's own synchronizer,
-so it needs no timing relation to ``clk_core`` at the chip level beyond
-reaching the block within one clock period.
-
-Scan
-----
-
-The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, balanced to within one flip-flop. Shift with ``scan_mode``
-and ``scan_en`` high. ``scan_mode`` also lets ``rst_n`` reach the
-flip-flops directly, without the synchronizer.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views that you read into the chip. It starts
-from the final database, netlist and GDS that ``make final`` leaves in
-``build/havre_esp/`` and puts the views in ``build/havre_esp/views/``. The
-Liberty models, SPEF, LEF, SDC and pin table are written by
-``flow/scripts/handoff.tcl``, which OpenROAD runs once for each corner. The
-logs are ``9_handoff_slow.log`` and ``9_handoff_fast.log`` in
-``build/flow/logs/``. The target fails if any view is missing or empty.
-
-=================== ========================= ==========================================
-File                Contents                  Written by
-=================== ========================= ==========================================
-havre_esp.gds       layout                    copy of the final GDS
-havre_esp.lef       abstract                  ``write_abstract_lef`` in the slow session
-havre_esp.v         gate netlist              copy of the final netlist
-havre_esp_slow.lib  timing model, slow corner ``write_timing_model`` in the slow session
-havre_esp_fast.lib  timing model, fast corner ``write_timing_model`` in the fast session
-havre_esp_slow.spef parasitics                OpenRCX in the slow session
-havre_esp_fast.spef parasitics                OpenRCX in the fast session
-havre_esp.sdc       functional constraints    ``write_sdc`` in the slow session
-havre_esp_pins.txt  as-built pin order        the slow session
-=================== ========================= ==========================================
-
-The netlist leaves out the fill cells and antenna diodes. The LEF
-obstructs Metal1 to TopMetal1 from the block's origin to the upper right
-corner of the core, so the pins lie inside the obstruction. TopMetal2 is
-left free.
-
-Each session reads the final database with the libraries of one corner
-only. With both corners loaded, every model would get the slow arcs.
+=================== ============================== ==========================================
+File                Contents                       Written by
+=================== ============================== ==========================================
+havre_esp.gds       layout                         copy of the final GDS
+havre_esp.lef       abstract                       ``write_abstract_lef``, slow step
+havre_esp.v         routed netlist                 ``write_verilog``, slow step
+havre_esp_slow.spef parasitics, slow corner        OpenRCX on the routed wires, slow step
+havre_esp_fast.spef parasitics, fast corner        OpenRCX on the routed wires, fast step
+havre_esp_slow.lib  timing model, slow corner      ``write_timing_model``, slow step
+havre_esp_fast.lib  timing model, fast corner      ``write_timing_model``, fast step
+havre_esp_func.sdc  functional mode constraints    ``write_sdc``, func step
+havre_esp_shift.sdc scan shift mode constraints    ``write_sdc``, shift step
+havre_esp_pins.txt  as-built pin order             slow step
+=================== ============================== ==========================================
 
 ====== ================================ ==============================
 Corner Standard cells                   SRAMs
@@ -168,44 +118,181 @@ fast   sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C views
 The kit has fast SRAM views at -55 C only, so the fast corner pairs them
 with the standard cells at -40 C.
 
-Parasitics are extracted by OpenRCX with the rules file that
-OpenROAD-flow-scripts provides for the kit. That file holds a single typical
-process corner, so the two SPEF files are equal and neither they nor the
-models contain the spread of wire resistance and capacitance between
-corners.
+The netlist is flat. It contains the 142 antenna diodes, since the SPEF
+and the GDS contain them, and leaves out the fill cells. Link it against
+the kit's standard cell Liberty and the Liberty of the three SRAM masters
+(RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist and
+RM_IHPSG13_2P_256x32_c2_bm_bist).
 
-The models are timed in functional mode on the extracted parasitics,
-with the clock tree propagated. The clock port carries the insertion
-delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the
-clock-to-output arcs include it. Time the block with a propagated clock
-at the chip. With an ideal clock, OpenSTA takes the insertion delay off
-every arc, and in a session with both corners loaded it takes the slow
-insertion delay off the fast arcs as well.
+The SPEF files come from the rules file that OpenROAD-flow-scripts
+provides for the kit. It holds one typical process corner, so the two
+files are equal and neither contains the spread of wire resistance and
+capacitance between corners. 505 drivers have no parasitics in them. Each
+is an output without a load (a dummy load cell of the clock tree or an
+unused SRAM data output), so it has no wire.
 
-The models include the block's 5% on-chip variation derate, so you can
-leave the block's instance out of the chip's derate. ``scan_mode`` and
+Each SDC is one mode's constraints as OpenROAD read them on the slow
+corner's parasitics, written as one flat file that sources nothing and
+names no file. Read one mode at a time. The port delays refer to the clock
+pin of the register nearest the mean clock arrival (``-reference_pin``),
+which is ``u_readout/packer_beat[1][216]$_DFFE_PP_/CLK`` in ``r09``. The
+constraints choose that register when they are read, so a new layout can
+name another one.
+
+The models are written in functional mode from the extracted parasitics,
+with the clock tree propagated and the block's 5% on-chip variation
+derate, but without the ``set_driving_cell`` of the port constraints,
+because ``write_timing_model`` would otherwise add the driver's delay to
+every arc, and your own drivers add theirs at the chip. ``scan_mode`` and
 ``scan_en`` are held low by case analysis, so they have no arcs, and the
-scan shift mode has no model. The session reads a copy of the functional
-SDC without the ``set_driving_cell`` of the port constraints, because
-``write_timing_model`` would otherwise add the driver's delay to every
-arc, and your own drivers add theirs at the chip. The copy is made at run
-time under ``build/flow/handoff/``.
+scan shift mode has no model. Time the block with a propagated clock at
+the chip. With an ideal clock, OpenSTA takes the insertion delay off every
+arc.
 
-``havre_esp.sdc`` is the functional SDC as OpenROAD read it, with the
-driving cells put back, written as one flat file that sources nothing.
-The port delays refer to the clock pin of the register nearest the mean
-clock arrival (``-reference_pin``). The constraints choose that register
-when they are read, so the written file names the one chosen for this
-layout.
+The models do not agree with flat timing on the routed netlist and its
+SPEF. At the ``m_axis`` outputs the model's latest clock-to-output is up
+to 26 ps shorter than flat timing gives, and at ``s_axis_tready`` it is
+88 ps shorter at slow and 44 ps at fast. At the stream inputs the model's
+setup and hold are both smaller than flat timing gives, by up to 195 ps at
+slow and 88 ps at fast. Its earliest clock-to-output is later, by up to
+319 ps at slow and 138 ps at fast. The model is therefore optimistic for
+setup on both streams and for hold at both neighbors. Until this is
+mended, time the stream interfaces flat with the netlist and SPEF, or keep
+that much margin on them. The full comparison is in the hand-off record.
 
-``havre_esp_pins.txt`` gives every signal port with its direction, edge,
-layer and pin centre in um. The rows are sorted by edge (south, east,
-north, west) and then along the edge, from west to east or from south to
-north. The supply pins are the TopMetal1 straps given under Power above,
-and they are also in the LEF.
+Port budgets
+------------
 
-The target stops when any signal net of the database has no wires. For
-early views of a database that is placed but not routed, run ``make
-handoff HANDOFF_UNROUTED=1``. The SPEF files and models are then written
-from placement estimates (``estimate_parasitics -placement``) in place of
-extraction, and every figure taken from them is an estimate.
+The block is closed to these budgets, which the specification sets and
+the sign-off limits repeat. Delays are counted from the clock at the
+reference register above. Every input is assumed to be driven by an
+sg13g2_buf_2.
+
+=========================== ========= ====== ======== ======== =========
+Ports                       Direction Mode   Max (ns) Min (ns) Load (fF)
+=========================== ========= ====== ======== ======== =========
+s_axis_tdata, tvalid, tlast in        func   2.9      0.0
+s_axis_tready               out       func   2.9      0.0      10
+m_axis_tdata, tvalid, tlast out       func   3.6      0.0      30
+m_axis_tready               in        func   3.6      0.0
+scan_in                     in        shift  10.0     0.0
+scan_out                    out       shift  10.0     0.0      30
+=========================== ========= ====== ======== ======== =========
+
+In shift mode the stream ports keep their functional budgets, and in
+functional mode the scan ports get 3.6 ns. In functional mode the path
+from ``rst_n`` to every flip-flop is bounded to 7.27 ns, without the clock
+latency.
+
+The budgets ask this of the neighbors and of the chip:
+
+- The receiver interface block must launch ``s_axis_tdata``,
+  ``s_axis_tvalid`` and ``s_axis_tlast`` so that they reach the pins no
+  later than 2.9 ns after the clock edge at the reference register, and
+  never before that edge. Its path from ``s_axis_tready`` to its capture
+  register, with its setup, must fit in 2.9 ns, and its hold must be met
+  by that path alone.
+- The formatter is across the die. Its input paths from the
+  ``m_axis_*`` outputs, with the channel wire and its setup, must fit in
+  3.6 ns, and ``m_axis_tready`` must reach the block no later than 3.6 ns
+  after the clock edge. Neither side gets a negative hold budget.
+- A pin must not see more than the load in the table, so a long route to
+  the formatter needs a repeater close to the pins.
+- In functional mode ``scan_mode`` and ``scan_en`` must be held low. They
+  carry no timing.
+
+Clock
+-----
+
+The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
+and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
+The clock pin has 188.5 fF of input capacitance in the slow model. The
+insertion delay below was measured from the pin to every register and SRAM
+clock pin on the extracted parasitics of ``r09``, one corner per session.
+
+====== ============================= ===================== =============================
+Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
+====== ============================= ===================== =============================
+slow   2.420 to 4.136                2.909                 2.174 to 3.261
+fast   1.075 to 2.431                1.348                 0.970 to 1.601
+====== ============================= ===================== =============================
+
+Balance the chip's tree so that the clock reaches the neighbors' registers
+at the same time as the reference register, that is one mean insertion
+delay after it reaches ``clk_core``. The port budgets then hold as written.
+Note that the spread of ``r09`` (1.72 ns at slow) is far over the
+block's own skew limit, so the registers at the stream ports do not all see
+the mean. It comes from a detoured branch of the FFT's twiddle multiplier
+and is one of the open items of ``r09``.
+
+Reset
+-----
+
+``rst_n`` is active low and asserted asynchronously. Hold it low for at
+least 2 cycles of ``clk_core``. Its release reaches the logic through the
+block's own two-stage synchronizer, so the chip needs no timing relation
+between the release and ``clk_core`` beyond the bound given under Port
+budgets. In scan mode ``scan_mode`` bypasses the synchronizer, so
+``rst_n`` must be held high while shifting.
+
+Scan
+----
+
+The block has eight scan chains of 800 and 801 flip-flops, each from
+``scan_in[i]`` to ``scan_out[i]``. To shift, hold ``scan_mode`` and
+``scan_en`` high and clock ``clk_core`` at up to 25 MHz. ``scan_en`` high
+also opens every clock gate. The shift constraints are in
+``havre_esp_shift.sdc``.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 3 um wide and 37.8 um
+apart for each net, running the core height from about y = 11 um to
+y = 1266.5 um. There are 60 VSS straps, the first at x = 19.53 um, and
+59 VDD straps, the first at x = 38.43 um, with one shorter VDD strap at
+x = 1449.26 um that runs only from y = 1140.9 um up. The LEF gives every
+strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
+
+The block used 0.11% (1.35 mV) of static drop at sign-off of ``r09``, with
+every TopMetal1 strap taken as a source, at the workload's activity (79.7 mW).
+The limit of 3% per rail covers the chip and the block together, so the
+chip's grid may use the rest, up to about 2.89%, down to the straps.
+
+Layers, blockages and keep-outs
+-------------------------------
+
+Signals inside the block use Metal1 to Metal5, and TopMetal1 holds only
+the supply straps. The LEF obstructs Metal1 to TopMetal1 from the origin to
+(2265.265, 1266.93) um, so the pins on the south and west edges lie inside
+the obstruction, and you reach them from outside the die edge. A strip of
+about 5 um along the north edge and the east edge is free of the
+obstruction, but the block leaves it to you. The block has no halo of its
+own. Keep chip cells and wires on Metal1 to TopMetal1 off the die.
+
+Nothing of the block is on TopMetal2, and the hand-off check confirms it
+on the GDS. You can run the chip's TopMetal2 over the block in any
+direction.
+
+What was not checked
+--------------------
+
+- The neighbor order is checked against the two lists in this note, not
+  against the neighbors' own LEF or netlists, which are not part of this
+  repository.
+- The SPEF files have only the typical process corner of the extraction
+  rules.
+- The models leave out scan shift, and their input setup and hold and
+  their earliest clock-to-output differ from flat timing by more than
+  20 ps, as given under Views.
+- The hand-off check reads the GDS for its top cell, its box and
+  TopMetal2 only. DRC and LVS of the block are in the sign-off run, not in
+  the hand-off check, and no chip-level DRC across the block's edge has
+  been run.
+- Antenna ratios of nets that cross the block's edge are unknown, because
+  the abstract carries no antenna values.
+- Run ``r09`` misses setup by 6.73 ns and hold by 0.38 ns inside the block
+  and has slew, capacitance and clock skew misses (``signoff/pending``).
+  The views are written from it so that you can start integration, and
+  the figures in this note will change with the final database.

@@ -1,15 +1,23 @@
-# Hand-off views for one corner
+# Hand-off views, one step a session
 
-set corner $::env(HANDOFF_CORNER)
+set step $::env(HANDOFF_STEP)
 set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_WORK)
-set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
-if {![dict exists $library_lists $corner]} {
-  error "handoff: unknown corner $corner"
+set steps {
+  slow {corner slow mode func}
+  fast {corner fast mode func}
+  func {corner slow mode func}
+  shift {corner slow mode shift}
 }
-puts "handoff: $corner corner from $::env(HANDOFF_DB)"
+if {![dict exists $steps $step]} {
+  error "handoff: unknown step $step"
+}
+set corner [dict get $steps $step corner]
+set mode [dict get $steps $step mode]
+puts "handoff: $step step, $corner corner, $mode mode, from $::env(HANDOFF_DB)"
 
 # Read this corner only, since a second corner would give every view the slow arcs
+set library_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
 foreach lib $::env([dict get $library_lists $corner]) {
   read_liberty $lib
 }
@@ -17,6 +25,40 @@ foreach lib $::env([dict get $library_lists $corner]) {
 # Read the final database
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
+
+# Read an SDC and stop on any warning. The body is a string because with_output_to_variable runs it in its own scope and returns any error as its result.
+proc read_clean_sdc {path} {
+  set result [with_output_to_variable messages "read_sdc $path"]
+  puts -nonewline $messages
+  if {$result ne "" || [regexp {WARNING|ERROR} $messages]} {
+    error "handoff: $path does not read cleanly: $result"
+  }
+}
+
+# Write one mode's constraints as the tool read them, flat and with the parasitics of the slow step in place
+if {$step in {func shift}} {
+  set spef $views/havre_esp_slow.spef
+  if {![file exists $spef]} {
+    error "handoff: no $spef, which the slow step writes"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_clean_sdc constraints/havre_esp_$mode.sdc
+  set sdc $views/havre_esp_$mode.sdc
+  puts "handoff: writing $sdc"
+  write_sdc -no_timestamp $sdc
+
+  # Check that the written file stands alone
+  set input [open $sdc]
+  set text [read $input]
+  close $input
+  foreach {pattern meaning} {{(?n)^\s*source\M} "sources a file" {(?n)(^|[\s\{"])/[A-Za-z]} "names an absolute path"} {
+    if {[regexp $pattern $text]} {
+      error "handoff: $sdc $meaning"
+    }
+  }
+  exit
+}
 
 # Copy an SDC and the SDC files it sources, without set_driving_cell
 proc strip_drivers {path folder} {
@@ -45,21 +87,6 @@ proc strip_drivers {path folder} {
   return $copy
 }
 
-# Leave the input drivers out of the model, because write_timing_model adds the driver's delay to every arc
-file mkdir $work
-set drivers {}
-set model_sdc [strip_drivers constraints/havre_esp_func.sdc $work]
-puts "handoff: [llength $drivers] set_driving_cell lines left out of $model_sdc"
-
-# Read the constraints with the clock tree propagated. The body is a string because with_output_to_variable runs it in its own scope and returns any error as its result.
-set ::clock_tree_built 1
-set sdc_result [with_output_to_variable sdc_messages "read_sdc $model_sdc"]
-puts -nonewline $sdc_messages
-if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
-  error "handoff: $model_sdc does not read cleanly: $sdc_result"
-}
-set_propagated_clock [all_clocks]
-
 # Find signal nets without wires
 set unrouted {}
 set routable 0
@@ -84,8 +111,9 @@ if {[llength $unrouted] && !$early} {
   error "handoff: the database is not fully routed"
 }
 
-# Extract parasitics and time the model on them
+# Extract parasitics from the routed wires
 set spef $views/havre_esp_$corner.spef
+file mkdir $views
 if {![llength $unrouted]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -103,6 +131,15 @@ if {[llength $unrouted]} {
 if {![file exists $spef]} {
   error "handoff: no parasitics written to $spef"
 }
+
+# Leave the input drivers out of the model, because write_timing_model adds the driver's delay to every arc
+file mkdir $work
+set drivers {}
+set model_sdc [strip_drivers constraints/havre_esp_func.sdc $work]
+puts "handoff: [llength $drivers] set_driving_cell lines left out of $model_sdc"
+set ::clock_tree_built 1
+read_clean_sdc $model_sdc
+set_propagated_clock [all_clocks]
 
 # Write the timing model
 puts "handoff: writing $views/havre_esp_$corner.lib"
@@ -123,12 +160,9 @@ if {$corner ne "slow"} {
   exit
 }
 
-# Put the drivers back for the written SDC
-foreach line $drivers {
-  uplevel #0 $line
-}
-puts "handoff: writing $views/havre_esp.sdc"
-write_sdc -no_timestamp $views/havre_esp.sdc
+# Write the netlist with the antenna diodes, which the SPEF and the GDS contain, and without the fill
+puts "handoff: writing $views/havre_esp.v"
+write_verilog -remove_cells {sg13g2_fill_*} $views/havre_esp.v
 
 # Write the abstract
 puts "handoff: writing $views/havre_esp.lef"

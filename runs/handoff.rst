@@ -1,0 +1,160 @@
+Hand-off views of r09 and their read-in check
+==============================================
+
+``make handoff`` wrote the hand-off views from the final database,
+netlist and GDS of run ``r09``, copied into a build folder of their own
+(``HANDOFF`` and ``FLOW_BUILD`` set to it, and the database and GDS taken
+as they were with ``make -o``). ``make handoff-check`` then read every view
+in fresh sessions. The views took 2 min 24 s with two steps at a time on
+4 threads each, and the check took 4 min 7 s.
+
+The database was fully routed (0 of 66,954 signal nets without wires), so
+both SPEF files and both models come from OpenRCX extraction of the
+routed wires. Each model has 75 clock-to-output arcs and 44 setup checks.
+
+Read-in check
+-------------
+
+The check fails on any warning or error in a session, on a session that
+does not reach its end, and on a missing view.
+
+============================= ====== ===========================================================
+Check                         Result Figure
+============================= ====== ===========================================================
+views present                 pass   10 of 10
+func and shift SDC alone      pass   no ``source``, no absolute path (387 and 382 lines)
+technology LEF and block LEF  pass   macro havre_esp, class BLOCK, 124 pins
+pins                          pass   122 signal pins match the LEF, the netlist and both
+                                     neighbor order tables of the integration notes
+GDS                           pass   one top cell havre_esp, box 2270.400 x 1277.640 um equal
+                                     to the LEF's SIZE, no TopMetal2 shape
+slow and fast Liberty alone   pass   cell havre_esp in havre_esp_slow and havre_esp_fast
+netlist, each corner and mode pass   67,082 instances linked against the kit and SRAM Liberty,
+                                     each mode's SDC and each corner's SPEF read without a
+                                     warning; every driver with a load annotated
+slow model against flat       fail   46 of 102 judged figures over 20 ps
+fast model against flat       fail   36 of 102 judged figures over 20 ps
+============================= ====== ===========================================================
+
+The SPEF leaves 505 drivers unannotated. The check looked up every one of
+them, and each is an output without a load: the clock tree's dummy load
+cells, unused SRAM data outputs and a few other outputs that drive nothing.
+They have no wire, so the check counts only unannotated drivers that have a
+load, and there were none.
+
+Liberty models against flat timing
+----------------------------------
+
+For each corner the routed netlist with its SPEF and the block's 5%
+derate (flat), and the model placed alone in a wrapper (model), were given
+the same constraints: the clock on ``clk_core``, propagated, no
+uncertainty, input and output delays of 0 against the clock port, ideal
+input edges and the specification's output loads. Setup and hold at an
+input are the period less the worst setup slack and the negated hold
+slack, and the latest and earliest output are the period less the setup
+slack and the hold slack. The setup at the inputs and the latest output
+are judged within 20 ps, port by port. The model and flat columns give
+the group's worst figure (the largest setup, hold and latest output, the
+smallest earliest output). The difference is model less flat, at the port
+where it is widest.
+
+====== ============================ ====== ========= ========= ========= =================
+Corner Ports                        Figure Model ns  Flat ns   Widest ps Port
+====== ============================ ====== ========= ========= ========= =================
+slow   s_axis_tdata, tvalid, tlast  setup  -0.468    -0.303    -172.6    s_axis_tdata[9]
+slow   s_axis_tdata, tvalid, tlast  hold   1.234     1.366     -169.6    s_axis_tdata[9]
+slow   m_axis_tready                setup  0.151     0.346     -194.8    m_axis_tready
+slow   m_axis_tready                hold   1.270     1.403     -132.7    m_axis_tready
+slow   s_axis_tready                late   2.669     2.756     -87.7     s_axis_tready
+slow   s_axis_tready                early  2.644     2.477     167.6     s_axis_tready
+slow   m_axis_tdata, tvalid, tlast  late   3.482     3.502     -26.1     m_axis_tdata[57]
+slow   m_axis_tdata, tvalid, tlast  early  2.736     2.492     319.0     m_axis_tdata[55]
+fast   s_axis_tdata, tvalid, tlast  setup  -0.342    -0.266    -79.6     s_axis_tdata[9]
+fast   s_axis_tdata, tvalid, tlast  hold   0.640     0.703     -79.1     s_axis_tdata[9]
+fast   m_axis_tready                setup  -0.096    -0.008    -87.9     m_axis_tready
+fast   m_axis_tready                hold   0.676     0.738     -62.3     m_axis_tready
+fast   s_axis_tready                late   1.257     1.301     -44.2     s_axis_tready
+fast   s_axis_tready                early  1.245     1.169     76.6      s_axis_tready
+fast   m_axis_tdata, tvalid, tlast  late   1.596     1.611     -17.3     m_axis_tdata[57]
+fast   m_axis_tdata, tvalid, tlast  early  1.278     1.171     138.3     m_axis_tdata[13]
+====== ============================ ====== ========= ========= ========= =================
+
+The misses are every input's setup at both corners (35 each), 10
+``m_axis`` outputs at slow (20.5 to 26.1 ps) and ``s_axis_tready`` at both
+corners. This is a listed miss of the hand-off, and the integration notes
+tell the chip to time the stream interfaces flat until it is mended.
+
+The input setup and hold move by the same amount in the same direction,
+which a data path error would not do. The shift is 134 to 195 ps at slow
+and 63 to 88 ps at fast, close to 5% of the register insertion delays of
+the clock report below (2.4 to 4.1 ns at slow, 1.1 to 2.4 ns at fast).
+That points to the model's check arcs taking the capture clock's latency
+without the derate that flat timing applies to it. The earliest
+clock-to-output is later in the model by 7 to 13% of the flat figure,
+more than the derate alone would give, and its cause was not found.
+Neither cause was confirmed further, and no change to the way the model
+is written was tried.
+
+Clock on the extracted wires
+----------------------------
+
+The integration notes give the insertion delay from the project's clock
+report, run on the final database of ``r09`` with the hand-off SPEF of each
+corner (``CLOCK_SPEF``), one corner a session. On extracted wires the tree
+is far worse than the report had shown on placement estimates:
+
+.. code-block:: text
+
+   clock_report: parasitics from build/h_handoff/havre_esp/views/havre_esp_slow.spef
+   clock_report: slow  registers insertion min 2.420 mean 2.909 max 4.136 ns, skew 1.716 ns
+   clock_report: slow  SRAMs     insertion min 2.174 mean 2.658 max 3.261 ns, lead on the register mean -0.352 to 0.735 ns
+   clock_report: fast  registers insertion min 1.075 mean 1.348 max 2.431 ns, skew 1.356 ns
+
+============== ===================== ==================
+Corner         Placement estimate    Extracted wires
+============== ===================== ==================
+slow skew      0.495 ns              1.716 ns
+slow mean      1.590 ns              2.909 ns
+fast skew      0.220 ns              1.356 ns
+fast mean      0.692 ns              1.348 ns
+============== ===================== ==================
+
+The clock report's entry in ``signoff/pending`` still quotes the
+placement estimate.
+
+Faulty inputs
+-------------
+
+The check was run once on a copy of the views with two faults: the LEF
+with ``m_axis_tdata[5]`` renamed to ``m_axis_tdata_5``, and the func SDC
+with a ``source constraints/havre_esp_ports.sdc`` line added at its top.
+It failed as it should:
+
+.. code-block:: text
+
+   handoff_check: FAIL sdc func alone: 388 lines
+   handoff_check:      sources a file
+   handoff_check: FAIL pins: 122 pins, south order against doc/integration.rst
+   handoff_check:      LEF signal pins and netlist ports differ: ['m_axis_tdata[5]', 'm_axis_tdata_5']
+   handoff_check: FAIL model slow against flat: could not run
+   handoff_check:      session model_slow: exit status 1; 3 warnings or errors, first: [WARNING ORD-2002] Liberty cell havre_esp pin m_axis_tdata_5 missing from LEF macro.; the session did not reach its end
+
+The LEF session alone passed on the renamed pin, because OpenROAD reads an
+abstract without a Liberty view and finds nothing to compare. The pin
+check and the model session, which reads the LEF with the Liberty,
+caught it. A netlist session read the faulty SDC without a warning, since
+the sourced file exists in the checkout, so only the standalone check
+catches that fault.
+
+Not checked
+-----------
+
+- The neighbors' own LEF or netlists are not available, so the pin order
+  is checked against the order tables of the integration notes only.
+- The SPEF files come from a single typical extraction corner and are
+  equal.
+- Scan shift has no model, and the model comparison covers only the
+  stream ports in functional mode.
+- The GDS is checked for its top cell, box and TopMetal2 only. DRC, LVS
+  and antennas across the block's edge at the chip are not covered.
+- The views are those of ``r09``, which is not signed off.
