@@ -52,7 +52,7 @@ FORCE:
 define run_stage
 	@mkdir -p $(LOGS) $(FLOW_REPORTS)
 	@echo "make: running $(1)"
-	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(2) STAGE_OUTPUT=$(3).new openroad -no_init -threads $(THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(notdir $(basename $(3))).log
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(2) STAGE_OUTPUT=$(3).new openroad -no_init $(4) -threads $(THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(notdir $(basename $(3))).log
 	@if cmp -s $(3).new $(3); then rm $(3).new; touch $(3); echo "make: $(3) unchanged"; else mv $(3).new $(3); fi
 endef
 
@@ -116,7 +116,7 @@ final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
 cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
-groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
+groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tcl flow/scripts/congestion.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
 eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/routing.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
 final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
 	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
 
 $(FLOW_BUILD)/7_1_groute.odb: $(SUMS)/groute.md5
-	$(call run_stage,groute,$(FLOW_BUILD)/6_cts.odb,$@)
+	$(call run_stage,groute,$(FLOW_BUILD)/6_cts.odb,$@,-gui)
 
 $(FLOW_BUILD)/7_route.odb: $(SUMS)/route.md5
 	$(call run_stage,droute,$(FLOW_BUILD)/7_1_groute.odb,$@)
@@ -194,6 +194,16 @@ signoff:
 	signoff run signoff/havre_esp.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Placed cells by unit, and the congestion map of the last global route, for the README
+.PHONY: unit-picture congestion-picture
+unit-picture: $(HANDOFF)/final.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/unit_picture.py $(HANDOFF)/final.def doc/images/havre_esp_units.png --width 1000
+
+congestion-picture: $(FLOW_BUILD)/7_1_groute.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_REPORTS)/route_congestion.csv doc/images/havre_esp_congestion.png --width 1000
 
 # Picture of the routed layout for the README, drawn by KLayout from the GDS
 .PHONY: picture

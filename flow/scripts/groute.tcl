@@ -8,6 +8,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/scripts/fences.tcl
 source flow/scripts/routing.tcl
+source flow/scripts/congestion.tcl
 
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
@@ -59,6 +60,7 @@ detailed_placement -max_displacement {800 400}
 # detailed routing then refuses the guides (DRT-0352)
 set overflow [route_globally $congestion_iterations $reports/route_congestion_repaired.rpt]
 stop_on_overflow $overflow $overflow_allowed $reports/route_congestion_repaired.rpt
+dump_congestion $reports/route_congestion.csv
 estimate_parasitics -global_routing
 puts "route: after repair at global routing"
 report_worst_slack -max
