@@ -77,7 +77,7 @@
   },
   "goal": {
     "figure": "bench_echo_cycles",
-    "claimed": 264
+    "claimed": 136
   },
   "lineage": {
     "kind": "own",

@@ -1,7 +1,7 @@
 Bench, coverage and mutants
 ===========================
 
-In the bench run of this change, the sign-off command ran the bench,
+In the bench run of commit 1d4da25, the sign-off command ran the bench,
 coverage and mutant checks on the RTL with the reply pipeline one stage
 longer (``signoff run signoff/havre_esp.toml --only bench``, then ``--only
 coverage`` and ``--only mutants``), with FFT_POINTS = 128.
