@@ -45,5 +45,4 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Bound rst_n to one period, because it asserts asynchronously and u_reset_sync times its release.
 set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
-# Drop the hold check on rst_n for the same reason; the bound above still applies.
-set_false_path -hold -from [get_ports rst_n]
+# Keep removal on rst_n, so that the flow delays the pin to the synchronizer as the shift mode needs.

@@ -34,10 +34,7 @@ set_input_delay {*}$outside -max 3.6 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 
 # Reset
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+# The tester drives rst_n from the shift clock with the scan pins' budget, and holds it inactive while shifting,
+# so its release is timed for recovery and removal against clk_shift through the scan_mode bypass.
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-
-# Bound rst_n to one functional period, because it is asynchronous and reaches every flip-flop through the scan bypass.
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
-# Drop the hold check on rst_n for the same reason; the bound above still applies.
-set_false_path -hold -from [get_ports rst_n]

@@ -68,3 +68,9 @@ name = "m_axis_*"
 modes = ["shift"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
+
+# the tester drives the reset with the scan pins' budget while shifting
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
