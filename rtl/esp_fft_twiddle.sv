@@ -38,6 +38,7 @@ module esp_fft_twiddle #(
   logic [31:0]        real_carry;
   logic [31:0]        imag_part [2];
   logic [31:0]        real_part [2];
+  logic [31:0]        shared_part [2];
   logic signed [18:0] rounded_re;
   logic signed [18:0] rounded_im;
 
@@ -116,7 +117,8 @@ module esp_fft_twiddle #(
     pair      <= 17'(signed'(in_re)) + 17'(signed'(in_im));
   end
 
-  // Form (a + b) c + b (-c - d) and (a + b) c + a (d - c) in carry-save form
+  // Form (a + b) c, b (-c - d) and a (d - c) side by side in carry-save form. The shared
+  // product is added after the register, because two multiplier trees in a row miss the clock.
   esp_fft_multiplier #(
     .WIDTH (17)
   ) u_shared (
@@ -133,8 +135,8 @@ module esp_fft_twiddle #(
   ) u_real (
     .data         (staged_im),
     .coefficient  (real_coefficient),
-    .addend_sum   (shared_sum),
-    .addend_carry (shared_carry),
+    .addend_sum   (32'd0),
+    .addend_carry (32'd0),
     .sum          (real_sum),
     .carry        (real_carry)
   );
@@ -144,8 +146,8 @@ module esp_fft_twiddle #(
   ) u_imag (
     .data         (staged_re),
     .coefficient  (imag_coefficient),
-    .addend_sum   (shared_sum),
-    .addend_carry (shared_carry),
+    .addend_sum   (32'd0),
+    .addend_carry (32'd0),
     .sum          (imag_sum),
     .carry        (imag_carry)
   );
@@ -155,11 +157,13 @@ module esp_fft_twiddle #(
     real_part[1] <= real_carry;
     imag_part[0] <= imag_sum;
     imag_part[1] <= imag_carry;
+    shared_part[0] <= shared_sum;
+    shared_part[1] <= shared_carry;
   end
 
   // Round and saturate, all modulo 2^32
-  assign rounded_re = 19'(signed'(real_part[0] + real_part[1] + 32'd4096) >>> 13);
-  assign rounded_im = 19'(signed'(imag_part[0] + imag_part[1] + 32'd4096) >>> 13);
+  assign rounded_re = 19'(signed'(real_part[0] + real_part[1] + shared_part[0] + shared_part[1] + 32'd4096) >>> 13);
+  assign rounded_im = 19'(signed'(imag_part[0] + imag_part[1] + shared_part[0] + shared_part[1] + 32'd4096) >>> 13);
 
   always_ff @(posedge output_clk) begin
     out_re <= saturate(rounded_re);
