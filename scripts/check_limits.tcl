@@ -1,7 +1,7 @@
 # Limits of the project's own checks
 
-# Utilization in percent, 52% at the floorplan
-set utilization_floorplan_band {51.0 53.0}
+# Utilization in percent, 53% at the floorplan
+set utilization_floorplan_band {52.0 54.0}
 set utilization_placed_band {52.0 65.0}
 
 # Clock tree at each corner, in ns

@@ -1,8 +1,9 @@
 # Floorplan settings
 
-# Outline, fixed at RTL freeze, and the starting utilization that it must give within one point
+# Outline, fixed at RTL freeze, and the starting utilization that it must give within one point. The outline gave
+# 52.06% at the freeze, and the twiddle pipeline added after it brings the netlist to 53.4%.
 set die_size {2270.40 1277.64}
-set utilization 0.52
+set utilization 0.53
 set core_margin_x 10.08
 set core_margin_y 11.34
 
