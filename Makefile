@@ -191,8 +191,10 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/havre_esp.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/havre_esp.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
 # Placed cells by unit, and the congestion map of the last global route, for the README

@@ -251,6 +251,23 @@ accumulator bank datapaths have clock gates (sg13g2_slgcp_1 behind
 esp_clock_gate), enabled by their valid strobes, with the test enable on
 ``scan_en``.
 
+The clock tree is held to two budgets of the project's own, which the
+clock report checks on the final layout at each corner. The register skew,
+the spread of the register clock arrivals, must stay within 0.30 ns at the
+slow corner and 0.20 ns at the fast one. These are about the clock-to-output
+delay of a scan flip-flop driving a short wire, less the hold uncertainty
+of 0.05 ns, so that a scan path between neighbouring flip-flops needs no
+hold cells wherever the tree places them. The SRAM clock pins must lead
+the mean register arrival by 0.10 to 0.50 ns at the slow corner (0.05 to
+0.50 ns at the fast one). The read path has 7.27 ns less the access time
+(5.26 to 5.39 ns at the slow corner, 5.66 ns with the 5% derate), the
+capture register's setup and the 0.22 ns uncertainty, about 1 ns, for the
+wire to the capture register, and the lead adds to that. A lead of up to
+0.50 ns still leaves the SRAM's input paths, from registers loaded one
+cycle earlier, with several nanoseconds of slack, and the capture
+registers' hold over a nanosecond at the fast corner, where the access
+takes 1.91 ns.
+
 ``rst_n`` is asserted asynchronously and released through esp_reset_sync,
 two flip-flops with asynchronous clear. ``scan_mode`` bypasses the
 synchronizer so that the scan chains see the pin. The minimum reset length

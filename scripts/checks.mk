@@ -22,11 +22,18 @@ scan-sim:
 four-state:
 	scripts/four_state_sim --work $(CHECK_WORK)/four_state
 
-# One session for each corner, so that latencies of the two never mix
+# One session for each corner, so that latencies of the two never mix. With CLOCK_SPEF_DIR, each corner reads
+# the sign-off run's extracted parasitics for that corner.
+CLOCK_SPEF_DIR ?=
 clock-report:
 	@status=0; \
 	for corner in slow fast; do \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	  spef="$(CLOCK_SPEF)"; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	    [ -n "$$spef" ] || { echo "clock-report: no $$corner SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	  fi; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner \
 	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status

@@ -110,7 +110,9 @@ if {$buffers == 0} {
   finish
 }
 
-# Parasitics: extracted if given, else estimated from placement
+# Parasitics: extracted if given, else estimated from placement. The clocks are propagated first, because the
+# estimate gives ideal clock nets no wire.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   if {![file exists $::env(CLOCK_SPEF)]} {
     fail "missing $::env(CLOCK_SPEF)"
@@ -122,7 +124,6 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   puts "clock_report: parasitics estimated from placement"
 }
-set_propagated_clock [all_clocks]
 
 # Collect rising-edge arrivals at register and SRAM clock pins
 proc arrivals {pins} {

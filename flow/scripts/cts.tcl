@@ -28,12 +28,276 @@ if {[llength $sram_pins] == 0} {
   error "cts: found no SRAM clock pin"
 }
 
-# Build the register tree, with as many levels ahead of each gated branch as ahead of the free registers
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -balance_levels \
+# Build the register tree and a tree below every clock gate
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
+
+# Take out the delay buffers ahead of the register tree, which matched the gates' old tap, since the gates are hung again below
+set bypassed 0
+set net [[$block findBTerm clk_core] getNet]
+while {1} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  set next ""
+  foreach iterm $loads {
+    if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  set output_net [[$next findITerm X] getNet]
+  foreach iterm [lsearch -all -inline -not -exact [$output_net getITerms] [$next findITerm X]] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $next
+  odb::dbNet_destroy $output_net
+  incr bypassed
+}
+puts "cts: took out $bypassed delay buffers ahead of the register tree"
+
+# Drive the port's long net from a root buffer at the port, since the neighbor's small driver gives a slow edge over it
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -net clk_core -buffer_cell $cts_root_buffer -location [list [expr {$port_x + 10}] $port_y] \
+  -buffer_name clkbuf_port -net_name clknet_port
+
+# Repeat clock wires that cross the macro rows, with the tree's own buffers rather than small ones
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}]
+set_dont_use $small_buffers
+repair_clock_nets -max_wire_length $cts_wire_length
+unset_dont_use $small_buffers
+
+# Split the loads of an overloaded clock net into groups of at most the cluster size, halving the longer side each time
+proc split_loads {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# Give every clock net over the fanout limit a buffer for each group of its loads
+set pending [list [[$block findBTerm clk_core] getNet]]
+set split_nets 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master_name]} {
+      lappend pending [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master_name]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  foreach group [split_loads $loads $cts_cluster_size] {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+    insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $pins -buffer_cell $cts_split_buffer -location $location \
+      -buffer_name clkbuf_split -net_name clknet_split
+  }
+  incr split_nets
+}
+puts "cts: split $split_nets clock nets over $cts_cluster_size loads"
+
+# Put the root buffer of each gated branch beside its clock gate, which has a drive strength of one, and in the gate's fence
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $buffer
+    }
+  }
+}
+
+# Legalize the tree before it is measured, so that the gates are balanced on the buffers' legal places
+set pin_edge [expr {round($halo_pin_edge * $dbu)}]
+puts "cts: [join_fences $pin_edge] tree cells joined the fence they stand in"
+detailed_placement -max_displacement {800 400}
 estimate_parasitics -placement
+
+# Collect the register clock pins below a net, through buffers, and the tree nets on the way
+proc clock_branch {net} {
+  set registers {}
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $registers $nets]
+}
+
+proc mean_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [get_pins [string map {\\ {}} $name]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins [string map {\\ {}} $name]] arrival_max_rise]
+}
+
+# Remove the buffers left driving nothing, up the chain
+proc remove_dead_chain {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}
+
+# Find the clock gates on the tree
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+# Hang each clock gate on the free tree net whose arrival best matches the free registers' mean less the gate's own
+# branch delay. Only nets without registers serve as taps. Taps are read once a pass, and idle buffers go at its end.
+set root_net [[$block findBTerm clk_core] getNet]
+foreach pass {1 2} {
+  lassign [clock_branch $root_net] free_registers free_nets
+  set free_mean [mean_arrival $free_registers]
+
+  # List the taps and the gated branches
+  set taps {}
+  set branches {}
+  foreach gate $gates {
+    lappend branches [list [$gate findITerm CLK] [[$gate findITerm GCLK] getNet]]
+  }
+  foreach net $free_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend taps [list $net [pin_arrival $driver] $x $y]
+    }
+  }
+
+  # Move every branch that is off by more than the tolerance
+  set moved 0
+  set old_nets {}
+  foreach branch $branches {
+    lassign $branch input output_net
+    lassign [clock_branch $output_net] branch_registers branch_nets
+    if {[llength $branch_registers] == 0} {
+      continue
+    }
+    set shift [expr {$free_mean - [mean_arrival $branch_registers]}]
+    if {abs($shift) <= $gate_balance_tolerance} {
+      continue
+    }
+    set old_net [$input getNet]
+    set wanted [expr {[pin_arrival $input] + $shift}]
+    lassign [[$input getInst] getLocation] branch_x branch_y
+    set best $old_net
+    set best_cost [expr {abs($shift)}]
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$net eq $old_net || $net in $branch_nets || [llength [$net getITerms]] > $cts_cluster_size} {
+        continue
+      }
+      set distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $wanted) + $distance * $gate_tap_cost_per_um}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne $old_net} {
+      $input disconnect
+      $input connect $best
+      lappend old_nets [$old_net getName]
+      incr moved
+      puts [format "cts: pass %d %-60s %4d registers, off the free mean by %+.3f ns, now on %s" $pass \
+        [[$input getInst] getName] [llength $branch_registers] [expr {-$shift}] [$best getName]]
+    }
+  }
+
+  # Remove the buffers left idle
+  set removed 0
+  foreach name $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [remove_dead_chain $net]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: pass %d free mean %.3f ns, moved %d branches, removed %d idle tree buffers" $pass $free_mean $moved $removed]
+}
 
 # Measure the mean register arrival
 set arrivals {}
@@ -133,7 +397,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize, keeping new cells in the fence they stand in
-set pin_edge [expr {round($halo_pin_edge * $dbu)}]
 puts "cts: [join_fences $pin_edge] new cells joined the fence they stand in"
 global_connect
 detailed_placement -max_displacement {800 400}

@@ -4,8 +4,18 @@
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+set cts_buffer_distance 100
+
+# Clock wires longer than this (um) get a repeater
+set cts_wire_length 450
+
+# Gated branches further than this from the free registers' mean are moved to another tap (ns)
+set gate_balance_tolerance 0.03
+
+# Gate tap choice: each um from the clock gate to the tap's driver counts as this much arrival error (ns)
+set gate_tap_cost_per_um 0.0005
 
 # The SRAM clock pins are hung on a tree net that leads the mean register arrival by this much at the slow corner (ns)
 set sram_clock_lead 0.30
