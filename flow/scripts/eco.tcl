@@ -2,11 +2,16 @@
 
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source flow/scripts/routing.tcl
 
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_REPORTS)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
@@ -15,119 +20,285 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extract the routed wires with the kit's rules, as sign-off does
-proc extract_wires {path} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $path
+# Extract a written database in a session of its own and read it at both corners. Extraction drops the
+# router's patch shapes from every wire, so it never runs on the database that this stage writes.
+proc read_extracted {database prefix} {
+  puts "eco: extracting $database"
+  file delete -force $prefix.spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix.spef EXTRACT_THREADS=$::threads \
+    openroad -no_init -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $prefix.spef]} {
+    error "eco: extraction wrote no $prefix.spef"
+  }
+
+  # Scale wire capacitance to the corners' RC extremes, 12% over nominal at slow and 12% under at fast
+  set channel [open $prefix.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+      error "eco: no C_UNIT line in $prefix.spef"
+    }
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Read slack at both corners and the limit violators
+proc eco_figures {title report} {
+  set channel [open $report w]
+  puts $channel [with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }]
+  close $channel
+  set figures {}
   foreach corner {slow fast} {
-    read_spef -corner $corner $path
+    dict set figures "setup worst slack, $corner (ns)" [format %.3f [sta::worst_slack -max -corner $corner]]
+    dict set figures "setup TNS, $corner (ns)" [format %.1f [sta::total_negative_slack -max -corner $corner]]
+    dict set figures "hold worst slack, $corner (ns)" [format %.3f [sta::worst_slack -min -corner $corner]]
+    dict set figures "hold TNS, $corner (ns)" [format %.2f [sta::total_negative_slack -min -corner $corner]]
   }
-}
-
-proc report_eco {title} {
+  dict set figures "pins over the slew limit" [sta::max_slew_violation_count]
+  dict set figures "pins over the capacitance limit" [sta::max_capacitance_violation_count]
+  dict set figures "pins over the fanout limit" [sta::max_fanout_violation_count]
   puts "eco: $title"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-extract_wires $reports/eco_before.spef
-report_eco "before the ECO, extracted"
-
-# Note each cell's master and place, so that legalization moves only new and resized cells
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
-}
-
-remove_fillers
-
-# Split clock nets over the fanout limit, each group of loads behind a buffer at its centre
-set clock_master [[ord::get_db] findMaster $eco_clock_buffer]
-set clock_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
+  dict for {name value} $figures {
+    puts [format "eco:   %-34s %10s" $name $value]
   }
-  set loads {}
+  return $figures
+}
+
+# Each cell's master and place, and each signal net's pins
+proc cell_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::fill_cells} {
+      dict set states [$inst getName] [cell_state $inst]
+    }
+  }
+  return $states
+}
+
+proc net_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  if {[llength $loads] <= $cts_cluster_size} {
-    continue
-  }
-  set loads [lsort -integer -index 1 $loads]
-  set group_size [expr {int(ceil([llength $loads] / double($cts_cluster_size - 1)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
-    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    incr clock_buffers
-    set buffer [odb::dbInst_create $block $clock_master "eco_clock_buffer_$clock_buffers"]
-    set branch [odb::dbNet_create $block "eco_clock_net_$clock_buffers"]
-    $branch setSigType CLOCK
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-  }
-  puts "eco: [$net getName] had [llength $loads] loads, now split over [expr {int(ceil([llength $loads] / double($group_size)))}] buffers"
+  return [lsort $pins]
 }
-puts "eco: $clock_buffers clock buffers added"
 
-# Repair slew, capacitance and fanout, then setup and hold, on the extracted wires
+proc net_states {} {
+  set states {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set states [$net getName] [net_pins $net]
+    }
+  }
+  return $states
+}
+
+# Signal nets that are new, that gained or lost a pin, or that reach a new, resized or moved cell
+proc changed_nets {cells_before nets_before} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      lappend changed $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $cells_before $name] || [cell_state [$iterm getInst]] ne [dict get $cells_before $name]} {
+        lappend changed $net
+        break
+      }
+    }
+  }
+  return $changed
+}
+
+# Drop a net's wire, so that the detailed router routes it again from its guide
+proc drop_wire {net} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend ::rerouted [$net getName]
+  return 1
+}
+
+# Nets named in a router message, directly or by one of their pins
+proc nets_named_in {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regsub -all {[(),]} $message " "] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Route in detail. The router can stop on a net that it cannot read back (DRT-1010) or on a pin that it
+# finds no access to (DRT-1231), also on nets that the ECO left alone. Drop those nets' wires and route again.
+proc route_detailed {report} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
+      return [detailed_route_num_drvs]
+    }
+    set nets [nets_named_in $message]
+    if {$attempt >= 4 || ![regexp {DRT-(1010|1231)} $message] || [llength $nets] == 0} {
+      write_db $::env(STAGE_OUTPUT).failed
+      error "eco: detailed routing stopped: $message"
+    }
+    set dropped 0
+    foreach net $nets {
+      incr dropped [drop_wire $net]
+    }
+    puts "eco: detailed routing stopped ($message), $dropped more wires dropped"
+  }
+}
+
+# Time the routed wires before the ECO. Repair then estimates the nets that it changes from placement: without
+# a source it falls back to wire load models and cannot buffer (RSZ-0075), and estimate_parasitics itself would
+# replace the extracted wires.
+read_extracted $::env(STAGE_INPUT) $reports/eco_before
+est::set_parasitics_src placement
+set before [eco_figures "before the ECO" $reports/eco_limits_before.rpt]
+
+# Note every cell and net as routed
+set cells_before [cell_states]
+set nets_before [net_states]
+
+# Repair slew, capacitance, setup and hold on the extracted wires, with the clock tree left as built
+remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
+# slow and a repair of every endpoint ran for over 15 minutes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 
+# Put each new cell that stands in a bank fence, or in the keep-out beside it, into that fence's group. Older
+# cells stay as they are, since some of them stand in the keep-out and must not be pulled into the fence.
+set pin_edge [expr {round($halo_pin_edge * $dbu)}]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] - $pin_edge && $y < [$box yMax] + $pin_edge} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "eco: $joined new cells joined the fence they stand in"
+
 # Legalize the new and resized cells only
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+puts "eco: [llength $locked] unchanged cells locked"
+
+# Start the global router's record of changed nets here, since repair_timing fails with it open (GRT-0703)
+global_route -start_incremental
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Route every signal net again. The router cannot read back the off-grid pin access of the old wires at the SRAM
-# and block pins (DRT-1010), so the old wires are dropped rather than patched.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Count the added, resized and moved cells
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    continue
+  } elseif {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    incr moved
   }
 }
-set overflow [route_globally $congestion_iterations $reports/eco_congestion.rpt]
-stop_on_overflow $overflow 0 $reports/eco_congestion.rpt
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+
+# Drop the wires of every changed net, and of every net whose wire holds an extended point. Those are the
+# router's off-grid accesses to SRAM and block pins, which it cannot read back (DRT-1010).
+set rerouted {}
+set changed [changed_nets $cells_before $nets_before]
+foreach net $changed {
+  drop_wire $net
+}
+
+# Reconnect one pin of each changed net, so that the global router routes it again. The router records only
+# the changes made after it started.
+foreach net $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco: [llength $changed] nets changed, [llength $rerouted] of them had wires"
+set decoder [odb::dbWireDecoder]
+set off_grid 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      incr off_grid [drop_wire $net]
+      break
+    }
+  }
+}
+puts "eco: $off_grid wires with off-grid pin access dropped"
+
+# Route the changed nets globally
+global_route -end_incremental
 
 # Fill the rows before detailed routing and connect the new cells' supplies
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-# Repair antennas that the wires left, then route the diodes in
+# Route in detail, then repair antennas that the wires left and route the diodes in
+set drc_count [route_detailed $reports/eco_drc.rpt]
 check_antennas -report_file $reports/eco_antennas.rpt
 for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
   puts "eco: antenna round $round, [ant::antenna_violation_count] nets"
@@ -135,10 +306,41 @@ for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] >
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set drc_count [route_detailed $reports/eco_drc.rpt]
   check_antennas -report_file $reports/eco_antennas.rpt
 }
-
-extract_wires $reports/eco_after.spef
-report_eco "after the ECO, extracted"
+set antenna_nets [ant::antenna_violation_count]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode && ![dict exists $cells_before [$inst getName]]} {
+    incr diodes
+  }
+}
+foreach net $changed {
+  lappend rerouted [$net getName]
+}
+puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna ratio"
 write_stage
+
+# Time the written wires after the ECO
+read_extracted $::env(STAGE_OUTPUT) $reports/eco_after
+set after [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
+
+# Write the before-and-after table
+set channel [open $reports/eco.rpt w]
+puts $channel [format "%-36s %10s %10s" figure before after]
+dict for {name value} $before {
+  puts $channel [format "%-36s %10s %10s" $name $value [dict get $after $name]]
+}
+puts $channel [format "%-36s %10s %10s" "cells added" "" $added]
+puts $channel [format "%-36s %10s %10s" "cells resized" "" $resized]
+puts $channel [format "%-36s %10s %10s" "cells moved" "" $moved]
+puts $channel [format "%-36s %10s %10s" "cells removed" "" $removed]
+puts $channel [format "%-36s %10s %10s" "nets changed" "" [llength $changed]]
+puts $channel [format "%-36s %10s %10s" "nets rerouted" "" [llength [lsort -unique $rerouted]]]
+puts $channel [format "%-36s %10s %10s" "antenna diodes added" "" $diodes]
+puts $channel [format "%-36s %10s %10s" "routing violations" "" $drc_count]
+puts $channel [format "%-36s %10s %10s" "nets over the antenna ratio" "" $antenna_nets]
+close $channel
+puts "eco: table in $reports/eco.rpt"
+puts [exec cat $reports/eco.rpt]
