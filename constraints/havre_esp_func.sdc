@@ -45,4 +45,5 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Bound rst_n to one period, because it asserts asynchronously and u_reset_sync times its release.
 set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
-# Keep removal on rst_n, so that the flow delays the pin to the synchronizer as the shift mode needs.
+# Keep removal on rst_n. The synchronizer makes it needless in this mode, but the same pin reaches the synchronizer's
+# flip-flops in shift mode, where it is timed against clk_shift, and the flow repairs hold in this mode only.

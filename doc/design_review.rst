@@ -119,3 +119,57 @@ F7      Smaller figures: the open core round     minor    Corrected.            
         2P macro area were misstated.
 ======= ======================================== ======== ============================================ ==============================
 
+
+Closure review
+--------------
+
+The changes made to close timing after run ``r09`` (the reply register,
+the twiddle's shared-product register, the shift-mode reset constraints
+and the clock budgets) were reviewed against the requirements, the design
+plan, the interface document and the floorplan document alone.
+
+======= ======================================== ======== ============================================ ==============================
+Finding Failing case                             Severity Fix                                          Covered by
+======= ======================================== ======== ============================================ ==============================
+L1      Reply register: reads back to back, a    none     None needed.                                 runs ``queue``, ``memtest``,
+        read before a write of the same                                                                ``reset``; parser assertions
+        register, a refused read and a reset in
+        mid-reply all keep the stated order and
+        values.
+L2      A CONTROL write that ends the memory     minor    Open. The read must be refused when the      not yet covered; no bench case
+        test, followed at once by a one-beat              write in flight clears the test. The fault   sends this sequence
+        read of an FFT or bank word, is decoded           is older than the reply register.
+        before ``memtest_active`` falls and
+        leaves with the refused flag clear and
+        zero data; the parser assertion fires.
+L3      Three replies queued behind a readout    minor    The interface document now gives the bound   bench reply bounds from the
+        packet under backpressure leave the last          as the model applies it, counted from the    model, every run
+        one 2 cycles after the document's bound,          later of the read + 11 and the previous
+        which ignored the replies ahead of it.            reply's bound + 1.
+L4      Twiddle with the shared product          none     None needed.                                 every bench run (bit-exact
+        registered: 38,400 coefficient and                                                             against the model)
+        sample pairs, extremes included, equal
+        the old sum modulo 2^32 and the rounded,
+        saturated result; latency unchanged.
+L5      The twiddle register raises the starting minor    The utilization check keeps 52% and fails;   ``make own-checks``
+        utilization of the frozen outline from            the miss is listed in signoff/pending. The   (utilization)
+        52.06% to 53.4%.                                  floorplan stage's drift guard follows the
+                                                          current netlist so that the flow runs.
+L6      The functional mode keeps a removal      minor    Kept, because the flow repairs hold in       sign-off slack, removal in
+        check on ``rst_n`` that the synchronizer          functional mode only and the same pin        shift mode
+        makes needless.                                   reaches the synchronizer's flip-flops in
+                                                          shift mode. The SDC and the integration
+                                                          notes state the reason and the budget.
+L7      The integration notes gave no budget for minor    Row added.                                   document only
+        ``rst_n`` in shift mode.
+L8      The fast-corner skew budget of 0.20 ns   minor    Budget set to 0.17 ns and the plan derives   clock report, fast corner
+        exceeds what a scan flip-flop's                   both budgets from clock-to-output and hold.
+        clock-to-output less its hold allows
+        (0.17 to 0.19 ns), so neighbouring
+        chain flip-flops 0.20 ns apart miss hold
+        by 0.03 ns.
+L9      The SRAM lead window leaves out the      minor    The plan now counts the input hold times,    sign-off hold at both corners
+        SRAM input hold times (0.70 to 1.02 ns            which no lead in the window covers, so the
+        at slow): with a 0.10 ns lead a data pin          flow's hold repair delays every used SRAM
+        misses hold by 0.63 ns.                           input (row R10).
+======= ======================================== ======== ============================================ ==============================

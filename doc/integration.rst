@@ -177,12 +177,16 @@ m_axis_tdata, tvalid, tlast out       func   3.6      0.0      30
 m_axis_tready               in        func   3.6      0.0
 scan_in                     in        shift  10.0     0.0
 scan_out                    out       shift  10.0     0.0      30
+rst_n                       in        shift  10.0     0.0
 =========================== ========= ====== ======== ======== =========
 
 In shift mode the stream ports keep their functional budgets, and in
 functional mode the scan ports get 3.6 ns. In functional mode the path
 from ``rst_n`` to every flip-flop is bounded to 7.27 ns, without the clock
-latency.
+latency, and its release is timed for removal at the synchronizer with a
+minimum delay of 0 ns. In shift mode ``rst_n`` has the scan pins' budget,
+and recovery and removal are timed at every flip-flop against
+``clk_shift``.
 
 The budgets ask this of the neighbors and of the chip:
 

@@ -422,8 +422,10 @@ pulse reaches the accumulator              0 to 100 cycles after its last sample
 readout of a closed cell, output free      within 32 cycles on a bank with no
                                            accumulation, otherwise within
                                            3(N + 8) + 64 cycles
-reply leaves, output free                  its last beat by the 15th ready cycle
-                                           after the read's last beat + 11
+reply leaves                               its last beat by the 15th ready cycle
+                                           counted from the later of the read's
+                                           last beat + 11 and the previous
+                                           reply's bound + 1
 register read                              returns the value that the register
                                            holds 5 cycles after the read's last
                                            beat; an accumulator event (an

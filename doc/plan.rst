@@ -254,19 +254,25 @@ esp_clock_gate), enabled by their valid strobes, with the test enable on
 The clock tree is held to two budgets of the project's own, which the
 clock report checks on the final layout at each corner. The register skew,
 the spread of the register clock arrivals, must stay within 0.30 ns at the
-slow corner and 0.20 ns at the fast one. These are about the clock-to-output
-delay of a scan flip-flop driving a short wire, less the hold uncertainty
-of 0.05 ns, so that a scan path between neighbouring flip-flops needs no
-hold cells wherever the tree places them. The SRAM clock pins must lead
-the mean register arrival by 0.10 to 0.50 ns at the slow corner (0.05 to
-0.50 ns at the fast one). The read path has 7.27 ns less the access time
-(5.26 to 5.39 ns at the slow corner, 5.66 ns with the 5% derate), the
-capture register's setup and the 0.22 ns uncertainty, about 1 ns, for the
-wire to the capture register, and the lead adds to that. A lead of up to
-0.50 ns still leaves the SRAM's input paths, from registers loaded one
-cycle earlier, with several nanoseconds of slack, and the capture
-registers' hold over a nanosecond at the fast corner, where the access
-takes 1.91 ns.
+slow corner and 0.17 ns at the fast one. A scan path between neighbouring
+flip-flops needs no hold cell while the skew stays below the flip-flop's
+minimum clock-to-output less its hold time and the 0.05 ns hold
+uncertainty: 0.46 to 0.48 ns at the slow corner and 0.17 to 0.19 ns at the
+fast one for sg13g2_sdfrbpq_1 with a short wire. The slow budget keeps
+0.16 ns of that for the routed wires and the clock-path derate.
+
+The SRAM clock pins must lead the mean register arrival by 0.10 to
+0.50 ns at the slow corner (0.05 to 0.50 ns at the fast one). The read
+path has 7.27 ns less the access time (5.66 ns with the 5% derate), the
+capture register's setup (0.34 ns) and the 0.22 ns uncertainty, which
+leaves 1.05 ns for the wire to the capture register and the spread
+between the SRAM's tap and that register's, and the lead adds to it. A
+lead of 0.50 ns leaves the capture registers over 1.3 ns of hold at the
+fast corner and the SRAM inputs over 5.7 ns of setup. The SRAM input hold
+times (0.70 to 1.02 ns at the slow corner, up to 0.38 ns at the fast one)
+exceed what a register and any lead in this window give, so every used
+SRAM input gets hold delay from the flow's hold repair, as review row R10
+expects.
 
 ``rst_n`` is asserted asynchronously and released through esp_reset_sync,
 two flip-flops with asynchronous clear. ``scan_mode`` bypasses the
