@@ -385,7 +385,6 @@ foreach iterm $sram_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 puts "cts: after the tree"
 report_worst_slack -max

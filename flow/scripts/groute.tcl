@@ -17,7 +17,6 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_REPORTS)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
 
 # Lay the routing tracks on the cells' grid
 foreach name $track_layers {

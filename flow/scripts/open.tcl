@@ -25,9 +25,10 @@ if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
   error "stage: $::env(FLOW_SDC) does not read cleanly $sdc_result"
 }
 
-# Free the scan controls, so that repair also sees the scan paths at the functional period
+# Free scan_mode, so that repair also sees the reset bypass. Keep scan_en low as the SDC holds it: the scan
+# paths into SCD are timed for hold all the same, and scan_en switches only under the tester's shift timing,
+# so timing it at the functional period made repair chase its 6,700-load net (run r12).
 unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
