@@ -208,7 +208,18 @@ foreach fence $bank_fences {
   puts [format "place: %d cells fenced in front of %s, %d moved into its band" $members [$bank getName] $moved]
 }
 
-# Legalize the fenced cells before repair
+# Buffer every port, now that the scan chains reach theirs. buffer_ports leaves out the clock, which gets its
+# own buffer in the tree, and scan_en, which the constraints hold at a constant.
+buffer_ports
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+insert_buffer -net [get_nets [$scan_enable_net getName]] -buffer_cell sg13g2_buf_4 -buffer_name scan_en_buffer \
+  -net_name scan_en_buffered
+set scan_enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$scan_enable_buffer setLocation [expr {[$port_box xMax] + round(5 * $dbu)}] [$port_box yMin]
+$scan_enable_buffer setPlacementStatus PLACED
+
+# Legalize the fenced cells and the port buffers before repair
 detailed_placement -max_displacement {800 400}
 
 # Repair slew, capacitance and fanout
