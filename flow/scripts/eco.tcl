@@ -227,6 +227,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] unchanged cells locked"
 
+# Take the tree's non-default rules off the clock nets, whose wires stay, because the incremental route stopped
+# with a heap underflow in its maze routing (GRT-0183, run r12)
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Start the global router's record of changed nets here, since repair_timing fails with it open (GRT-0703)
 global_route -start_incremental
 detailed_placement
@@ -290,7 +298,7 @@ foreach net [$block getNets] {
 puts "eco: $off_grid wires with off-grid pin access dropped"
 
 # Route the changed nets globally
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Fill the rows before detailed routing and connect the new cells' supplies
 filler_placement $fill_cells
