@@ -162,6 +162,12 @@ proc route_detailed {report} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
       return [detailed_route_num_drvs]
     }
+    # Route every net globally again where the guides came out congested (DRT-0352 after an antenna round)
+    if {$attempt < 4 && [regexp {DRT-0352} $message]} {
+      puts "eco: detailed routing refused congested guides, routing every net globally again"
+      global_route -congestion_iterations $::congestion_iterations -allow_congestion
+      continue
+    }
     set nets [nets_named_in $message]
     if {$attempt >= 4 || ![regexp {DRT-(1010|1231)} $message] || [llength $nets] == 0} {
       write_db $::env(STAGE_OUTPUT).failed
