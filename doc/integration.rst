@@ -8,8 +8,8 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-run ``r09``, written and read in as described in the hand-off record under
-``runs/``. Run ``r09`` is not signed off. Its open items stand in
+run ``r12``, written and read in as described in the hand-off record under
+``runs/``. Run ``r12`` is not signed off. Its open items stand in
 ``signoff/pending``, and the ones that reach the chip are given below.
 
 Outline
@@ -31,7 +31,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r09``.
+are pin centres along the edge, as built in ``r12``.
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -135,7 +135,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_readout/packer_beat[1][216]$_DFFE_PP_/CLK`` in ``r09``. The
+which is ``u_fft/stage[2].line.u_delay/line[15][18]$_DFF_P_/CLK`` in ``r12``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -210,24 +210,25 @@ Clock
 
 The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
-The clock pin has 188.5 fF of input capacitance in the slow model. The
+The clock pin has 18.0 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r09``, one corner per session.
+clock pin on the extracted parasitics of ``r12``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
 ====== ============================= ===================== =============================
-slow   2.420 to 4.136                2.909                 2.174 to 3.261
-fast   1.075 to 2.431                1.348                 0.970 to 1.601
+slow   2.362 to 3.778                2.753                 2.254 to 2.792
+fast   1.029 to 1.843                1.204                 0.982 to 1.223
 ====== ============================= ===================== =============================
 
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r09`` (1.72 ns at slow) is far over the
+Note that the spread of ``r12`` (1.416 ns at slow) is far over the
 block's own skew limit, so the registers at the stream ports do not all see
-the mean. It comes from a detoured branch of the FFT's twiddle multiplier
-and is one of the open items of ``r09``.
+the mean (five output port registers lie 0.513 ns from it). The latest
+registers hang on a leaf net of the stage 5 twiddle that runs round a bank
+island, which is one of the open items of ``r12``.
 
 Reset
 -----
@@ -242,7 +243,7 @@ budgets. In scan mode ``scan_mode`` bypasses the synchronizer, so
 Scan
 ----
 
-The block has eight scan chains of 800 and 801 flip-flops, each from
+The block has eight scan chains of 837 and 838 flip-flops, each from
 ``scan_in[i]`` to ``scan_out[i]``. To shift, hold ``scan_mode`` and
 ``scan_en`` high and clock ``clk_core`` at up to 25 MHz. ``scan_en`` high
 also opens every clock gate. The shift constraints are in
@@ -296,7 +297,9 @@ What was not checked
   been run.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- Run ``r09`` misses setup by 6.73 ns and hold by 0.38 ns inside the block
-  and has slew, capacitance and clock skew misses (``signoff/pending``).
+- Run ``r12`` misses setup by 4.16 ns and hold by 0.031 ns inside the
+  block and has slew, capacitance, port buffer, clock slew and skew and
+  one antenna miss (``signoff/pending``). The flow buffers every port
+  since commit ce58635, which r12 predates.
   The views are written from it so that you can start integration, and
   the figures in this note will change with the final database.

@@ -170,3 +170,100 @@ Metal3.
    worst slack max -1.18
    worst slack min -0.26
    tns max -34.94
+
+Sign-off
+--------
+
+The sign-off run read the routed database of run r12 (``signoff run
+signoff/havre_esp.toml -D handoff=r12_handoff --record``).
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -4.1621 ns (at least 0), u_accum/g_bank[3].u_bank/valid2$_DFF_PN0_/Q
+              to u_parser/answer_hold[31]$_DFF_P_/D; 388 of 13779 endpoints miss, by 407.9 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.031073 ns (at least 0), u_readout/packer_beat[7][38]$_DFFE_PP_/Q
+              to u_readout/even_word[10]$_DFFE_PP_/SCD; 1 of 13778 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 243 pins over; worst u_accum/_3604_/A1 4.456 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 91 pins over; worst u_parser/cfg_wdata[23]$_DFFE_PP_/Q 921.6 fF
+         fail port_buffers: 78 ports meet logic with no buffer or pad between
+   OPEN  clocks       7 of 10 items passed
+         fail port_skew/func/slow_1p08V_125C/clk_core: 0.51304 ns (at most 0.5); 5 of 141 port registers over
+         fail slew/func/typ_1p20V_25C: 610.82 ps (at most 150), u_fft/stage[5].rotation.u_twiddle/staged_im[3]$_DFF_P_/CLK;
+              13 of 6698 pins over
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: u_parser/_0723_ on Metal3 at u_parser/_2014_/A1 (ratio 263.29)
+   FAIL  rtl          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row havre_esp:rtl: remove the row
+
+Against r09, setup improved from -6.73 to -4.16 ns (522 to 388
+endpoints), hold from -0.38 ns at 67 endpoints to -0.031 ns at one, the
+shift mode's reset misses are gone, no clock net is over the fanout limit,
+the clock slew miss fell from 58 pins at 1,127 ps to 13 at 611 ps, and rtl
+passes (6,470 points proved, 16 on random cycles). The port buffer miss was
+there in r09 too (47 ports) and was not listed then.
+
+The 20 worst endpoints at sign-off, with their slack at each stage of the
+same run (placement with ideal clocks and placement parasitics, global
+routing after repair with its own parasitics, and sign-off's extraction):
+
+=================================================== ========= ========== ==========
+Endpoint                                            placement global     sign-off
+                                                    (ns)      routing    (ns)
+                                                              (ns)
+=================================================== ========= ========== ==========
+u_parser/answer_hold[31]                            0.974     -1.027     -4.16
+u_parser/answer_hold[27]                            0.437     -0.862     -4.04
+u_parser/answer_hold[1]                             1.428     -0.895     -3.56
+u_parser/answer_hold[21]                            0.922     -0.674     -3.49
+u_parser/answer_hold[17]                            0.982     -0.432     -3.14
+u_accum/word_data[31]                               1.858     -0.100     -3.12
+u_accum/word_data[27]                               1.002     -0.052     -3.12
+u_parser/answer_hold[25]                            0.877     -0.449     -3.09
+u_fft/stage[5].rotation.u_twiddle/imag_part[0][28]  1.471     -0.927     -3.03
+u_parser/answer_hold[13]                            1.015     -0.300     -3.01
+u_parser/answer_hold[0]                             1.637     -0.114     -2.95
+u_parser/answer_hold[29]                            1.158     -0.342     -2.90
+u_fft/stage[5].rotation.u_twiddle/imag_part[0][29]  1.383     -1.051     -2.90
+u_fft/stage[5].rotation.u_twiddle/imag_part[1][29]  1.612     -0.761     -2.89
+u_parser/answer_hold[19]                            0.769     -0.553     -2.85
+u_parser/answer_hold[16]                            0.799     -0.433     -2.82
+u_parser/answer_hold[26]                            0.901     -0.579     -2.79
+u_parser/answer_hold[18]                            0.872     -0.633     -2.78
+u_parser/answer_hold[4]                             1.497     -0.318     -2.73
+u_parser/answer_hold[24]                            0.663     -0.433     -2.73
+=================================================== ========= ========== ==========
+
+Placement sees none of these paths, and global routing reads them 2 to
+3 ns better than the extraction. The worst one shows why: in the
+accumulator's answer logic an sg13g2_nand2_1 drives a net that the
+extraction gives 475 fF, with a 4.41 ns slew and 3.78 ns of delay. The
+answer logic takes each bank's valid flags across the island row to the
+accumulator's shared logic south of it, and the parser's register, which
+the placer puts beside the parser, leaves the whole crossing in one
+cycle. Registering each unit's answer at the unit is the next RTL change.
+The same nets carry most of the slew and capacitance misses, which only a
+repair on the extracted wires sees; the ECO stage exists for that (below).
+
+The clock slew miss is one leaf net below the stage 5 twiddle's input
+gate (sg13g2_buf_8 at 1140, 404 um) whose six loads span y = 272 to
+805 um, across the island row.
+
+The own checks on this layout: scan shift through all 8 chains, the
+four-state run and TopMetal2 pass. The utilization check fails at the
+floorplan (53.38% against 51% to 53%) and passes placed (61.49%). The
+clock report, with sign-off's extracted parasitics, fails at both
+corners:
+
+.. code-block:: text
+
+   clock_report: slow  registers insertion min 2.362 mean 2.753 max 3.778 ns, skew 1.416 ns
+   clock_report: slow  SRAMs     insertion min 2.254 mean 2.466 max 2.792 ns, lead on the register mean -0.038 to 0.499 ns
+   clock_report: fast  registers insertion min 1.029 mean 1.204 max 1.843 ns, skew 0.815 ns
+   clock_report: fast  SRAMs     insertion min 0.982 mean 1.070 max 1.223 ns, lead on the register mean -0.018 to 0.222 ns
+
+The clock tree stage read a spread of 0.68 ns (2.503 to 3.187 ns) with
+placement parasitics. The routed tree's latest registers are those of
+the leaf net across the island row, and bank 2's SRAM clock pins end up
+behind the registers (-0.038 ns) instead of ahead.

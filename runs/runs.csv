@@ -15,3 +15,8 @@ r09c,2026-12-26,f971b40,sign-off of the routed layout (SRAM taps on the pin side
 r09d,2026-12-26,f971b40 with working-tree edits,global routing (islands 160 um above the south edge; slack after placement),-0.15,not read,not read,8622,not run,2823961
 r10,2026-12-26,working tree after d1290fc,repair round on the routed r09 database (own extraction),-7.24,-370.7,-0.54,0,0,2823961
 r09e,2026-12-26,8f6a2a7 (clean checkout),global routing after repair (every net routed again),-0.99,-23.88,-0.22,0,not run,2823961
+r11,2026-12-26,working tree after 09e7272,ECO stage on the routed r09 database (stopped in detailed routing),not reached,not reached,not reached,not run,not reached,2823961
+r12a,2026-12-26,1d4da25,detailed placement (before the twiddle register),-0.38,-2.98,not run,not run,not run,2823961
+r12p,2026-12-26,8f6a2a7 (r09e scan database) with scratch scripts,global placement with unit regions (six tries; GPL-0301 or scattered units),-16.39,not read,not run,not run,not run,2823961
+r12,2026-12-26,6ee200e (flow ad74dd2),sign-off of the routed layout (extracted slack),-4.16,-407.9,-0.031,0,0,2823961
+r13,2026-12-26,ce58635,global routing after repair (scan_en held; ports buffered),-1.04,-13.37,-0.05,0,not run,2823961

@@ -9,22 +9,23 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Routed layout, run r09](doc/images/havre_esp_routed.png)
+![Placed cells by unit, run r12](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of run r09, drawn from its GDS by
-`scripts/picture.py` (`make picture`): the two FFT delay lines and the
-slice table in a row along the north edge, the reference table in the
-south-west corner, and the four accumulator banks back to back in two
-islands east of the centre, each with a corridor on its east side. The
-input stream pins are on the south edge west of the middle and the output
-stream pins east of it. Metal5 (light blue) carries most of the long
-east-west wiring.
+The picture shows the routed block of run r12 with its cells coloured by
+unit, drawn from the final DEF by `scripts/unit_picture.py`
+(`make unit-picture`): the two FFT delay lines and the slice table in a
+row along the north edge, the reference table in the south-west corner,
+and the four accumulator banks back to back in two islands east of the
+centre, each bank's datapath on its own pin edge. The FFT (teal) fills
+most of the core; the readout packer sits at the output stream pins and
+the mixer under the first delay line. The global routing congestion map
+of the same run is in the run record r12.
 
-The block is **not signed off**. It is routed with no router or antenna
-violation, and a whole sign-off run passes 23 checks, DRC and LVS among
-them, but setup, hold, slew, capacitance, clock slew and the RTL
-comparison fail (run r09). The open items are listed below the table, and
-each failure stands in `signoff/pending`.
+The block is **not signed off**. Run r12 is routed with no router
+violation and passes 27 sign-off checks, LVS among them, but setup at the
+slow corner, one hold path, slew, capacitance, port buffers, clock slew,
+port clock skew and one antenna net fail. The open items are listed below
+the table, and each failure stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,39 +35,49 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -6.73 ns, 522 endpoints (stage 5 twiddle multiplier) | r09 sign-off |
-| hold | met at the fast corner | worst hold slack -0.38 ns, 67 endpoints | r09 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.53 ns ahead of the mean register arrival at slow (placement parasitics) | r09 clock report |
-| input stream | 2.9 ns outside the block | constrained; no miss among the failing paths | r09 sign-off |
-| output stream | 3.6 ns outside the block | constrained; no miss among the failing paths | r09 sign-off |
-| modes | functional, and scan shift at 25 MHz | both timed; shift misses setup by 0.38 ns (rst_n into an FFT clock gate) and recovery by 0.15 ns | r09 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 800 and 801 flip-flops; a pattern flushes through each chain of the routed netlist | r09 own checks |
-| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um, 52.06% at the floorplan, 59.96% routed | r09 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r09 |
-| static IR drop | 3% per rail | 0.11% (1.35 mV) at the workload's 79.7 mW | r09 sign-off |
-| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r09 sign-off (bench) |
-| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, asserted on every pulse | record "Bench, coverage and mutants" |
-| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r09 sign-off (bench, gatesim) |
-| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; one surviving mutant | r09 sign-off |
-| size | about 34,000 cells | 67,074 placed cells with FFT_POINTS = 128 | r09 |
-| DRC and LVS | kit decks, no waiver | both pass (SRAMs as the kit's black boxes; density not checked) | r09 sign-off |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached | r09 |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -4.16 ns, 388 endpoints (register-read answer from bank 3, stage 5 twiddle, bank 3 datapath) | r12 sign-off |
+| hold | met at the fast corner | worst hold slack -0.031 ns, 1 endpoint (a scan path in the readout) | r12 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.44 ns ahead of the mean register arrival at slow (clock tree stage) | r12 |
+| input stream | 2.9 ns outside the block | constrained; no miss among the failing paths | r12 sign-off |
+| output stream | 3.6 ns outside the block | constrained; 5 of 141 port registers clocked over 0.5 ns from the mean (0.513 ns) | r12 sign-off |
+| modes | functional, and scan shift at 25 MHz | both timed; shift mode misses only the hold path above | r12 sign-off |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r12 own checks |
+| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the twiddle register | r12 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r12 |
+| static IR drop | 3% per rail | passes | r12 sign-off |
+| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r12 sign-off (bench) |
+| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r12 sign-off (bench) |
+| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r12 sign-off (bench, gatesim) |
+| RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r12 sign-off (rtl) |
+| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; one surviving mutant | r12 sign-off |
+| size | about 34,000 cells | 70,000 placed cells with FFT_POINTS = 128 | r12 |
+| DRC and LVS | kit decks, no waiver | LVS passes (SRAMs as the kit's black boxes) | r12 sign-off |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached | r12 |
 
 ## Open items
 
-- Setup misses by up to 6.73 ns at slow, mostly in the stage 5 twiddle
-  multiplier, whose nets cross the east island's row and are routed round
-  it. Slew (262 pins), capacitance (90 pins) and clock slew (58 pins) miss
-  on the same nets. Hold misses by 0.38 ns at fast. Global routing now
-  routes every net again after its repairs, which brought the estimate at
-  that stage from -4.35 ns to -0.99 ns on a rebuild (record r09); that
-  database has not yet been routed in detail or signed off.
-- Four roots of gated clock subtrees drive 16 to 32 buffers, over the
-  fanout limit of 8, and the register clock arrivals spread 0.495 ns at
-  slow (the clock report allows 0.30 ns).
-- The rtl check of `signoff` pairs registers by name, and the arrays that
-  synthesis maps to flip-flops come out under other bit names; the bench
-  passes on the same netlist.
+- Setup misses by up to 4.16 ns at slow. The register-read answer of the
+  banks still crosses the die in one cycle into the parser's new
+  register, because the placer puts that register beside the parser;
+  registering each unit's answer at the unit is the next change. The
+  stage 5 twiddle's coefficient registers drive their multiplier across
+  the east island, and bank 3's datapath is late with its clock.
+- Slew (243 pins) and capacitance (91 pins) miss on the same long nets,
+  and 78 ports had no buffer (the flow buffers them since commit
+  ce58635, run r13).
+- Register clock slew reaches 611 ps at 13 pins at the typical corner:
+  one leaf net of the stage 5 twiddle's input gate spans the island row.
+  The clock report finds the register clock arrivals spread over its
+  budget, and five output port registers lie 0.513 ns from the mean.
+- One net (u_parser/_0723_) breaks the antenna ratio on Metal3 after two
+  antenna rounds.
+- The ECO stage (repair on the routed database's own extraction) has not
+  yet improved a run, so it stays out of the final chain.
+- The starting utilization of the frozen outline is 53.38% after the
+  twiddle register, against 52%.
+- A configuration read that follows at once the write that ends the
+  memory test leaves with its refused flag clear (review row L2); no
+  bench case sends it yet.
 - The placed cell count is twice the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
@@ -74,13 +85,14 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 ## RTL freeze
 
-The RTL is frozen after run r09, with the outline that 52% starting
-utilization gives: a die of 2270.40 x 1277.64 um around a core of
-2250.24 x 1254.96 um, set in `flow/settings/floorplan.tcl`. The floorplan
-stage stops if a netlist no longer gives 52% within one point in that
-outline. A later RTL change needs a reason from a report, a review or a
-failing test, and its run record names it. The routed run r09 was built
-from commit f971b40; the RTL since then adds only simulation assertions.
+The RTL was frozen after run r09, with the outline that 52% starting
+utilization gave: a die of 2270.40 x 1277.64 um around a core of
+2250.24 x 1254.96 um, set in `flow/settings/floorplan.tcl`. Two changes
+were made since, each with its reason in the run record r12: the
+register-read answer gets a register of its own (commit 1d4da25) and the
+twiddle's shared product is registered (commit 6ee200e). The frozen RTL
+is that of commit 6ee200e, and the floorplan stage stops if a netlist no
+longer gives 53% within one point in the outline.
 
 ## Documents
 
@@ -108,21 +120,21 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make check` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage; each saves a database under build/flow |
-| `make eco` | a repair round on the routed database, with extracted parasitics and a new route; not part of the final views (run r10) |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC and pin table) under build/havre_esp/views |
+| `make eco` | a repair round on the routed database, from its own extraction, with the changed nets routed again; not yet part of the final views (runs r11, r12) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, one SDC for each mode and the pin table) under build/havre_esp/views |
+| `make handoff-check` | reads every view in fresh sessions as the chip would and compares the Liberty models with flat timing |
+| `make unit-picture`, `make congestion-picture` | the placed cells by unit and the global routing congestion map, as in doc/images |
 | `make own-checks` | the project's own checks: scan shift simulation, four-state run, clock report, TopMetal2 spacing, utilization |
-| `make signoff` | every stage from a clean checkout to GDS, then the full sign-off and the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, then the full sign-off (recorded in runs/signoff.csv), the own checks, the hand-off views and their read-in check |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
-`make signoff` has not yet run from end to end. From a clean checkout of
-commit d1290fc on this 15-core machine, with other runs sharing it, the
-flow took 11 minutes from synthesis through the clock tree and 28 minutes
-for global routing with its repairs, and then stopped in detailed routing
-(DRT-0352, congested guides after the incremental reroute); commit 8f6a2a7
-routes every net again after the repairs to remove that cause. Detailed
-routing with two antenna rounds took 48 minutes in run r09, and the sign-
-off run of r09 took 58 minutes, nearly all of it DRC. The figures in the
-table come from run r09, built from commit f971b40.
+`make signoff` has not yet run from end to end in one command. Run r12
+ran the same stages one by one from an empty build folder, with the
+scripts of commit ad74dd2 and the RTL of 6ee200e, on this 15-core machine
+shared with other runs: synthesis to placement about 20 minutes, the clock
+tree 4, global routing with its repairs 17, detailed routing with two antenna
+rounds 65, the final views and GDS 2, and the sign-off run about 60, most
+of it DRC. The figures in the table come from run r12.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
