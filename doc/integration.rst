@@ -149,16 +149,15 @@ scan shift mode has no model. Time the block with a propagated clock at
 the chip. With an ideal clock, OpenSTA takes the insertion delay off every
 arc.
 
-The models do not agree with flat timing on the routed netlist and its
-SPEF. At the ``m_axis`` outputs the model's latest clock-to-output is up
-to 26 ps shorter than flat timing gives, and at ``s_axis_tready`` it is
-88 ps shorter at slow and 44 ps at fast. At the stream inputs the model's
-setup and hold are both smaller than flat timing gives, by up to 195 ps at
-slow and 88 ps at fast. Its earliest clock-to-output is later, by up to
-319 ps at slow and 138 ps at fast. The model is therefore optimistic for
-setup on both streams and for hold at both neighbors. Until this is
-mended, time the stream interfaces flat with the netlist and SPEF, or keep
-that much margin on them. The full comparison is in the hand-off record.
+The models carry the block's 5% on-chip variation derate in their setup,
+hold and latest clock-to-output figures, which agree with flat timing of
+the routed netlist and its SPEF within 7 ps at both corners. Set the
+derate to 1.0 on the ``havre_esp`` cells of the models at the chip, so
+that it is not counted twice. The earliest clock-to-output is written
+from the latest path, so it is 150 to 357 ps later than flat timing gives.
+Time hold at the ``m_axis`` and ``s_axis_tready`` neighbours flat with the
+netlist and SPEF, or keep that margin. The full comparison is in the
+hand-off record.
 
 Port budgets
 ------------
@@ -260,8 +259,9 @@ x = 1449.26 um that runs only from y = 1140.9 um up. The LEF gives every
 strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
-The block used 0.11% (1.35 mV) of static drop at sign-off of ``r09``, with
-every TopMetal1 strap taken as a source, at the workload's activity (79.7 mW).
+The block used 0.11% (1.29 mV) of static drop on VSS and 0.07% on VDD at
+sign-off of ``r12``, with every TopMetal1 strap taken as a source, at the
+workload's activity (84.3 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.89%, down to the straps.
 
@@ -288,9 +288,10 @@ What was not checked
   repository.
 - The SPEF files have only the typical process corner of the extraction
   rules.
-- The models leave out scan shift, and their input setup and hold and
-  their earliest clock-to-output differ from flat timing by more than
-  20 ps, as given under Views.
+- The models leave out scan shift, and their earliest clock-to-output is
+  later than flat timing gives, as stated under Views. Their clock tree
+  path arcs on ``clk_core`` carry no derate, and the clock-to-output tables
+  are checked only at the load of the port constraints.
 - The hand-off check reads the GDS for its top cell, its box and
   TopMetal2 only. DRC and LVS of the block are in the sign-off run, not in
   the hand-off check, and no chip-level DRC across the block's edge has

@@ -158,3 +158,59 @@ Not checked
 - The GDS is checked for its top cell, box and TopMetal2 only. DRC, LVS
   and antennas across the block's edge at the chip are not covered.
 - The views are those of ``r09``, which is not signed off.
+
+Views of r12 and the model fix
+------------------------------
+
+On the routed database of run r12, the read-in passed every session and
+the model comparison failed at both corners (99 figures over 20 ps at
+slow, 84 at fast). Two faults were found by comparing the models' arcs
+with flat timing of the same ports:
+
+* write_timing_model leaves out every set_timing_derate. A model written
+  with the derate set globally, on the library cells, on the instances
+  or on the nets came out byte for byte the same, and the debug output of
+  make_timing_model showed no derate on either the data or the clock
+  path. Setup and hold were optimistic by 5% of the data delay and the
+  capture latency (-151 ps at s_axis, -282 ps at m_axis_tready at slow).
+* With the SDC's set_load in place, every clock-to-output table came out
+  late by the driver's delay into that load (about 130 ps at slow for
+  30 fF). On r09 this partly cancelled the missing derate.
+
+flow/scripts/handoff.tcl now writes the model from an SDC copy without
+set_load and the port delays as well as set_driving_cell. After
+write_timing_model it times every port from an ideal edge with and
+without the derates. It replaces the setup and hold values by the derated
+figures once the underated ones equal what the tool wrote within 0.5 ps,
+and scales the clock-to-output tables by each port's derated over
+underated arrival. It stops if a table has no figure or if the count of
+rewritten tables differs from the file's. The count check was seen to
+stop a run on a wrong expected count.
+
+Model minus flat on r12, widest port of each group (ps); figures marked
+with * are judged against 20 ps:
+
+====== ============================ ======== ====== =====
+Corner Ports                        Figure   Before After
+====== ============================ ======== ====== =====
+slow   s_axis_tdata, tvalid, tlast  setup*   -150.8 0.1
+slow   m_axis_tready                setup*   -282.1 -2.6
+slow   s_axis_tready                late*    -112.5 0.0
+slow   m_axis_tdata, tvalid, tlast  late*    -53.3  -6.7
+slow   s_axis_tdata, tvalid, tlast  hold     -149.4 -0.1
+slow   s_axis_tready, m_axis        early    292.8  356.6
+fast   s_axis_tdata, tvalid, tlast  setup*   -67.9  -0.1
+fast   m_axis_tready                setup*   -123.2 -0.6
+fast   s_axis_tready                late*    -51.3  -0.2
+fast   m_axis_tdata, tvalid, tlast  late*    -31.6  -6.6
+fast   s_axis_tdata, tvalid, tlast  hold     -68.0  0.1
+fast   s_axis_tready, m_axis        early    132.8  167.0
+====== ============================ ======== ====== =====
+
+With the fix, ``make handoff handoff-check`` on the r12 database passes
+all 14 checks. The earliest clock-to-output is not judged and is still
+150 to 357 ps late, because the model writes one arc from the latest
+path. The clock tree path arcs of clk_core carry no derate, and the
+clock-to-output tables are checked only at the constrained load. The
+models carry the block's derate, so a chip that applies its own derate
+to them counts it twice; the integration notes ask for 1.0 on the block.

@@ -197,6 +197,12 @@ signoff/havre_esp.toml -D handoff=r12_handoff --record``).
    FAIL  rtl          7 of 8 items passed
          fail pending/*: nothing fails under the pending row havre_esp:rtl: remove the row
 
+DRC passed (862 rules of the kit's deck, no marker) in 90 minutes, and
+LVS, IR drop (0.11%), power (84.3 mW), gatesim, equiv, crossings,
+coverage and mutants passed too. The verdict was ``SIGNOFF FAIL havre_esp
+(not signed off): 24 passed; failed: rtl, antenna; open: slack, clocks,
+electrical``. rtl failed only on its stale pending row.
+
 Against r09, setup improved from -6.73 to -4.16 ns (522 to 388
 endpoints), hold from -0.38 ns at 67 endpoints to -0.031 ns at one, the
 shift mode's reset misses are gone, no clock net is over the fanout limit,

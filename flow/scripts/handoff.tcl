@@ -60,23 +60,23 @@ if {$step in {func shift}} {
   exit
 }
 
-# Copy an SDC and the SDC files it sources, without set_driving_cell
-proc strip_drivers {path folder} {
-  global drivers
+# Copy an SDC and the SDC files it sources, without port drivers, loads and delays
+proc strip_port_timing {path folder} {
+  global dropped
   set input [open $path]
   set lines [split [read -nonewline $input] "\n"]
   close $input
   set kept {}
   foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {[regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay)\M} $line -> command]} {
       if {[string index $line end] eq "\\"} {
-        error "handoff: $path continues a set_driving_cell line, which this copy can't follow"
+        error "handoff: $path continues a $command line, which this copy can't follow"
       }
-      lappend drivers $line
+      lappend dropped $line
       continue
     }
     if {[regexp {^(\s*source\s+)(\S+\.sdc)\s*$} $line -> command sourced]} {
-      set line "$command[strip_drivers $sourced $folder]"
+      set line "$command[strip_port_timing $sourced $folder]"
     }
     lappend kept $line
   }
@@ -132,11 +132,14 @@ if {![file exists $spef]} {
   error "handoff: no parasitics written to $spef"
 }
 
-# Leave the input drivers out of the model, because write_timing_model adds the driver's delay to every arc
+# Leave the input drivers out of the model, because write_timing_model adds the driver's delay to every arc.
+# Leave the output loads out, because it times the output with the load but subtracts the driver's delay without it,
+# so that every clock-to-output table counted the load twice (130 ps at slow for 30 fF).
+# Leave the port delays out too. write_timing_model sets them aside, and the derated figures below need ideal ones.
 file mkdir $work
-set drivers {}
-set model_sdc [strip_drivers constraints/havre_esp_func.sdc $work]
-puts "handoff: [llength $drivers] set_driving_cell lines left out of $model_sdc"
+set dropped {}
+set model_sdc [strip_port_timing constraints/havre_esp_func.sdc $work]
+puts "handoff: [llength $dropped] port driver, load and delay lines left out of $model_sdc"
 set ::clock_tree_built 1
 read_clean_sdc $model_sdc
 set_propagated_clock [all_clocks]
@@ -154,6 +157,109 @@ set checks [regexp -all {timing_type : setup_rising;} $model]
 puts "handoff: $outputs clock-to-output arcs and $checks setup checks in the $corner model"
 if {!$outputs || !$checks} {
   error "handoff: the $corner model has no timing arcs"
+}
+
+# Find each port's model figures in ns, the way write_timing_model does: setup and hold from an ideal input edge
+# at 0 against the capture clock's latency, and the latest arrival at an output
+proc port_figures {inputs outputs} {
+  set figures {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach {delay type} {max setup_rising min hold_rising} {
+        set ends [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+        foreach end $ends {
+          if {[$end target_clk] eq "NULL"} {
+            continue
+          }
+          set data [sta::time_sta_ui [$end data_arrival_time]]
+          set clock [sta::time_sta_ui [$end target_clk_delay]]
+          set margin [sta::time_sta_ui [$end margin]]
+          set value [expr {$delay eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
+          if {![dict exists $figures $name $type $rf] || $value > [dict get $figures $name $type $rf]} {
+            dict set figures $name $type $rf $value
+          }
+        }
+      }
+    }
+  }
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      set ends [find_timing_paths -${rf}_to $port -path_delay max]
+      if {[llength $ends]} {
+        dict set figures $name rising_edge $rf [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
+    }
+  }
+  return $figures
+}
+
+# Time the ports from ideal edges, with and without the derates
+set clock_ports [get_full_name [get_property [get_clocks clk_core] sources]]
+set input_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend input_ports $port
+  }
+}
+set output_ports [all_outputs]
+set_input_delay 0.0 -clock clk_core $input_ports
+set_output_delay 0.0 -clock clk_core $output_ports
+set derated [port_figures $input_ports $output_ports]
+unset_timing_derate
+set plain [port_figures $input_ports $output_ports]
+
+# Put the derates into the model, since write_timing_model leaves out every set_timing_derate.
+# Setup and hold take the derated figures. An output's tables are scaled by its derated over its plain arrival,
+# because a derate scales every delay on the path and leaves the slews alone.
+set input [open $views/havre_esp_$corner.lib]
+set lines [split [read -nonewline $input] "\n"]
+close $input
+set pin ""
+set type ""
+set table ""
+set changed 0
+set kept {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((?:scalar|\w+)\) \{} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+    regexp {rise|fall} $table rf
+    if {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}} {
+      if {![dict exists $plain $pin $type $rf] || ![dict exists $derated $pin $type $rf]} {
+        error "handoff: no derated $type figure for a $rf at $pin"
+      }
+      set written [string trim $numbers]
+      if {abs($written - [dict get $plain $pin $type $rf]) > 0.0005} {
+        error "handoff: $pin $type $rf is [dict get $plain $pin $type $rf] ns without derates, and the model wrote $written"
+      }
+      set line $head[format %.5f [dict get $derated $pin $type $rf]]$tail
+      incr changed
+    } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+      if {![dict exists $plain $pin $type $rf] || ![dict exists $derated $pin $type $rf]} {
+        error "handoff: no derated arrival for a $rf at $pin"
+      }
+      set scale [expr {[dict get $derated $pin $type $rf] / [dict get $plain $pin $type $rf]}]
+      set values {}
+      foreach value [split $numbers ,] {
+        lappend values [format %.5f [expr {[string trim $value] * $scale}]]
+      }
+      set line $head[join $values ,]$tail
+      incr changed
+    }
+  }
+  lappend kept $line
+}
+set output [open $views/havre_esp_$corner.lib w]
+puts $output [join $kept "\n"]
+close $output
+puts "handoff: $changed tables of the $corner model now carry the derates"
+set tables [expr {[regexp -all {(?:rise|fall)_constraint\(} $model] + [regexp -all {cell_(?:rise|fall)\(template_} $model]}]
+if {$changed != $tables} {
+  error "handoff: derated $changed tables of the $tables in the $corner model"
 }
 
 if {$corner ne "slow"} {

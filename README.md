@@ -22,9 +22,9 @@ the mixer under the first delay line. The global routing congestion map
 of the same run is in the run record r12.
 
 The block is **not signed off**. Run r12 is routed with no router
-violation and passes 27 sign-off checks, LVS among them, but setup at the
-slow corner, one hold path, slew, capacitance, port buffers, clock slew,
-port clock skew and one antenna net fail. The open items are listed below
+violation and passes 24 sign-off checks, DRC and LVS among them, but
+setup at the slow corner, one hold path, slew, capacitance, port buffers,
+clock slew, port clock skew and one antenna net fail. The open items are listed below
 the table, and each failure stands in `signoff/pending`.
 
 ## Targets and results
@@ -44,14 +44,14 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r12 own checks |
 | outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the twiddle register | r12 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r12 |
-| static IR drop | 3% per rail | passes | r12 sign-off |
+| static IR drop | 3% per rail | 0.11% (1.29 mV) on VSS, 0.07% on VDD, at the workload's 84.3 mW | r12 sign-off |
 | throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r12 sign-off (bench) |
 | pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r12 sign-off (bench) |
 | bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r12 sign-off (bench, gatesim) |
 | RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r12 sign-off (rtl) |
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; one surviving mutant | r12 sign-off |
 | size | about 34,000 cells | 70,000 placed cells with FFT_POINTS = 128 | r12 |
-| DRC and LVS | kit decks, no waiver | LVS passes (SRAMs as the kit's black boxes) | r12 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass, 862 DRC rules with no marker (SRAMs as the kit's black boxes for LVS) | r12 sign-off |
 | sign-off | SIGNOFF PASS at every corner and mode | not reached | r12 |
 
 ## Open items
