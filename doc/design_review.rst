@@ -43,10 +43,11 @@ R8      Counted to the multiplier input, three   serious  Counted to the mixer's
         sample in cycle 13, past the limit of 12.         registers at most.
 R9      With N = 256 every 8-bit boundary is at  minor    The boundary value 255 stands for N.         run ``hazard``: a slice ends
         most 255, so bin 255 is always dropped.                                                        at the top of the spectrum
-R10     The SRAM address hold of 0.87 to 0.94 ns minor    About one delay cell on each used SRAM       hold at the slow and fast
-        at the slow corner exceeds what a                 input, placed in the channels.               corners in the sign-off run
-        register gives, and fails at the fast                                                          (not yet run)
-        corner as well.
+R10     The SRAM address hold of 0.87 to 0.94 ns minor    About one delay cell on each used SRAM       sign-off of run ``r12``: hold
+        at the slow corner exceeds what a                 input, placed in the channels.               +0.101 ns at slow, and at fast
+        register gives, and fails at the fast                                                          one miss (-0.031 ns) on a
+        corner as well.                                                                                readout scan path, none at an
+                                                                                                       SRAM input
 R11     Tie cells, the clock tree and hold cells minor    These are counted apart from the function    cell count table in the runs
         add about 3,000 to 4,000 cells, which             when N is set.                               record of the first synthesis
         would push N down for no functional                                                            and placement
