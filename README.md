@@ -52,7 +52,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; one surviving mutant | r12 sign-off |
 | size | about 34,000 cells | 70,000 placed cells with FFT_POINTS = 128 | r12 |
 | DRC and LVS | kit decks, no waiver | both pass, 862 DRC rules with no marker (SRAMs as the kit's black boxes for LVS) | r12 sign-off |
-| hand-off views | read in by the chip lead without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 7 ps | r12 |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 7 ps | r12 |
 | sign-off | SIGNOFF PASS at every corner and mode | not reached | r12 |
 
 ## Open items
