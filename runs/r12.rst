@@ -273,3 +273,35 @@ The clock tree stage read a spread of 0.68 ns (2.503 to 3.187 ns) with
 placement parasitics. The routed tree's latest registers are those of
 the leaf net across the island row, and bank 2's SRAM clock pins end up
 behind the registers (-0.038 ns) instead of ahead.
+
+ECO trial
+---------
+
+The ECO stage (``make eco``) ran on the routed database of r12, with the
+clock nets' non-default rules taken off ahead of the incremental route
+(it had stopped with ``[ERROR GRT-0183] Net net9828: heap underflow during
+3D maze routing`` in the first try). Its extraction read the same slack as
+sign-off (-4.162 ns). The repair took the estimate to -0.776 ns and hold
+to +0.100 ns, and the first detailed route of the changed nets ended with
+no violation. Each of the two antenna rounds then left congested guides
+(``[ERROR DRT-0352] Input route guides are congested``), and the stage's
+fallback routed every net globally again before routing in detail.
+
+.. code-block:: text
+
+   figure                                   before      after
+   setup worst slack, slow (ns)             -4.162    -15.023
+   setup TNS, slow (ns)                     -710.9    -1295.9
+   hold worst slack, fast (ns)              -0.031      0.068
+   pins over the slew limit                    243        166
+   pins over the capacitance limit              96         47
+   pins over the fanout limit                    8         15
+   nets rerouted                                         2391
+   antenna diodes added                                   229
+   routing violations                                       0
+   nets over the antenna ratio                              7
+
+The global reroute of every net undid the repair, as in r10, so the stage
+stays out of the final chain. Its repair works on the extracted wires;
+its antenna rounds must route the diodes without a new global route of
+every net. The KLayout DRC was not run on the result.

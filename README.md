@@ -72,8 +72,10 @@ fast corner for hold, with 5% derates and the specified uncertainty.
   budget, and five output port registers lie 0.513 ns from the mean.
 - One net (u_parser/_0723_) breaks the antenna ratio on Metal3 after two
   antenna rounds.
-- The ECO stage (repair on the routed database's own extraction) has not
-  yet improved a run, so it stays out of the final chain.
+- The ECO stage repairs on the routed database's own extraction (from
+  -4.16 to -0.78 ns on its estimate for r12), but its antenna rounds left
+  congested guides and its fallback routed every net again, which took
+  the slack to -15.0 ns. It stays out of the final chain.
 - The starting utilization of the frozen outline is 53.38% after the
   twiddle register, against 52%.
 - A configuration read that follows at once the write that ends the
