@@ -305,3 +305,14 @@ The global reroute of every net undid the repair, as in r10, so the stage
 stays out of the final chain. Its repair works on the extracted wires;
 its antenna rounds must route the diodes without a new global route of
 every net. The KLayout DRC was not run on the result.
+
+Next run
+--------
+
+Run r13 rebuilt the block from commit ce58635, which holds scan_en low in
+the stages' timing and buffers every port. Global routing after repair
+read -1.04 ns and TNS -13.4 ns with no overflow, against -1.76 ns and
+-72.5 ns for r12, and hold -0.05 ns. Its antenna repair at global routing
+found 141 violations, inserted 60 jumpers for 58 nets and then gave no
+output for 40 minutes on one thread, so the run was stopped there. It has
+no detailed routing or sign-off figures.

@@ -19,5 +19,5 @@ r11,2026-12-26,working tree after 09e7272,ECO stage on the routed r09 database (
 r12a,2026-12-26,1d4da25,detailed placement (before the twiddle register),-0.38,-2.98,not run,not run,not run,2823961
 r12p,2026-12-26,8f6a2a7 (r09e scan database) with scratch scripts,global placement with unit regions (six tries; GPL-0301 or scattered units),-16.39,not read,not run,not run,not run,2823961
 r12,2026-12-26,6ee200e (flow ad74dd2),sign-off of the routed layout (extracted slack),-4.16,-407.9,-0.031,0,0,2823961
-r13,2026-12-26,ce58635,global routing after repair (scan_en held; ports buffered),-1.04,-13.37,-0.05,0,not run,2823961
+r13,2026-12-26,ce58635,global routing after repair (scan_en held; ports buffered; stopped in antenna repair),-1.04,-13.37,-0.05,0,not run,2823961
 r12e,2026-12-26,4011eda (ECO scripts) on the r12 database,ECO stage (repair on own extraction; two antenna rounds fell back to a global reroute),-15.02,-1295.9,0.068,not read,0,2823961
