@@ -37,7 +37,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 |---|---|---|---|
 | clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -4.16 ns, 388 endpoints (register-read answer from bank 3, stage 5 twiddle, bank 3 datapath) | r12 sign-off |
 | hold | met at the fast corner | worst hold slack -0.031 ns, 1 endpoint (a scan path in the readout) | r12 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.44 ns ahead of the mean register arrival at slow (clock tree stage) | r12 |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.44 ns ahead of the mean register arrival at slow at the clock tree stage; -0.038 to 0.499 ns on the extracted layout (bank 2 behind) | r12 clock report |
 | input stream | 2.9 ns outside the block | constrained; no miss among the failing paths | r12 sign-off |
 | output stream | 3.6 ns outside the block | constrained; 5 of 141 port registers clocked over 0.5 ns from the mean (0.513 ns) | r12 sign-off |
 | modes | functional, and scan shift at 25 MHz | both timed; shift mode misses only the hold path above | r12 sign-off |
@@ -50,7 +50,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r12 sign-off (bench, gatesim) |
 | RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r12 sign-off (rtl) |
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; one surviving mutant | r12 sign-off |
-| size | about 34,000 cells | 70,000 placed cells with FFT_POINTS = 128 | r12 |
+| size | about 34,000 cells | 69,884 placed cells with FFT_POINTS = 128 | r12 |
 | DRC and LVS | kit decks, no waiver | both pass, 862 DRC rules with no marker (SRAMs as the kit's black boxes for LVS) | r12 sign-off |
 | hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 7 ps | r12 |
 | sign-off | SIGNOFF PASS at every corner and mode | not reached | r12 |
