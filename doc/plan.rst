@@ -240,6 +240,13 @@ The RTL is frozen after run ``r09``. The outline is a die of
 buffers removed, and it is fixed in the floorplan settings. A later change
 to the RTL needs a reason from a report, a review or a failing test.
 
+Two such changes followed, each with its reason in run record ``r12``: the
+parser registers the configuration answers for a cycle of their own, and
+the twiddle registers its shared product. The second one brings the
+starting utilization of the frozen outline to 53.38%, one point over the
+target, which is listed as a miss. The frozen RTL is now that of run
+``r12``.
+
 Clocks, reset and scan
 ----------------------
 
