@@ -27,7 +27,7 @@ place-report: $(FLOW_REPORTS)/place_paths.rpt
 
 # Record the content of each stage's inputs, the previous database included; a sum file changes only when its content does
 SDC_FILES := $(wildcard constraints/*.sdc)
-STAGE_COMMON := $(DESIGN_CONFIG) flow/config.mk flow/scripts/open.tcl $(SDC_FILES)
+STAGE_COMMON := $(DESIGN_CONFIG) flow/config.mk flow/scripts/open.tcl flow/settings/rc.tcl $(SDC_FILES)
 synth_INPUTS := $(DESIGN_CONFIG) flow/config.mk flow/scripts/synth_arrays.tcl design.json $(VERILOG_FILES)
 floorplan_INPUTS := $(STAGE_COMMON) flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/check_macros.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/1_synth.odb
 pdn_INPUTS := $(STAGE_COMMON) flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb
@@ -119,13 +119,13 @@ cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/
 groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tcl flow/scripts/congestion.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
 eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
-final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_route.odb
+final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_2_eco.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
 $(SUMS)/groute.md5: $(FLOW_BUILD)/6_cts.odb
 $(SUMS)/route.md5: $(FLOW_BUILD)/7_1_groute.odb
 $(SUMS)/eco.md5: $(FLOW_BUILD)/7_route.odb
-$(SUMS)/final.md5: $(FLOW_BUILD)/7_route.odb
+$(SUMS)/final.md5: $(FLOW_BUILD)/7_2_eco.odb
 
 $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
 	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
@@ -138,12 +138,13 @@ $(FLOW_BUILD)/7_route.odb: $(SUMS)/route.md5
 
 $(FLOW_BUILD)/8_final.odb: export FINAL_DEF = $(FLOW_BUILD)/8_final.def
 $(FLOW_BUILD)/8_final.odb: export FINAL_VERILOG = $(FLOW_BUILD)/8_final.v
-# The repair round on the routed database is kept out of the final views until it improves the worst slack (run r10)
+# The repair round on the routed database, on its own extraction; it keeps its changes only where they make no figure
+# worse and route clean, and else passes its input on unchanged
 $(FLOW_BUILD)/7_2_eco.odb: $(SUMS)/eco.md5
 	$(call run_stage,eco,$(FLOW_BUILD)/7_route.odb,$@)
 
 $(FLOW_BUILD)/8_final.odb: $(SUMS)/final.md5
-	$(call run_stage,final,$(FLOW_BUILD)/7_route.odb,$@)
+	$(call run_stage,final,$(FLOW_BUILD)/7_2_eco.odb,$@)
 
 # Hand-off files that sign-off reads
 $(HANDOFF)/synth.v: $(FLOW_BUILD)/1_synth.v
@@ -196,6 +197,14 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	exit $$status
+
+# Refit the flow's wire estimate to a routed run and its sign-off extraction: make calibrate-rc CALIBRATE_RUN=NAME
+CALIBRATE_RUN ?= $(error name the run with CALIBRATE_RUN)
+CALIBRATE_SPEF = $(SIGNOFF_OUT)/parasitics
+.PHONY: calibrate-rc
+calibrate-rc:
+	python3 scripts/calibrate_rc.py $(FLOW_BUILD)/8_final.def $(CALIBRATE_SPEF)/typ_1p20V_25C.spef \
+	  $(CALIBRATE_SPEF)/slow_1p08V_125C.spef $(CALIBRATE_SPEF)/fast_1p32V_m40C.spef $(CALIBRATE_RUN) flow/settings/rc.tcl
 
 # Placed cells by unit, and the congestion map of the last global route, for the README
 .PHONY: unit-picture congestion-picture

@@ -19,7 +19,7 @@ check_antennas -report_file $reports/route_antennas.rpt
 for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
   puts "route: antenna round $round, [ant::antenna_violation_count] nets"
   remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode {*}$antenna_options -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1

@@ -162,15 +162,10 @@ proc route_detailed {report} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
       return [detailed_route_num_drvs]
     }
-    # Route every net globally again where the guides came out congested (DRT-0352 after an antenna round)
-    if {$attempt < 4 && [regexp {DRT-0352} $message]} {
-      puts "eco: detailed routing refused congested guides, routing every net globally again"
-      global_route -congestion_iterations $::congestion_iterations -allow_congestion
-      continue
-    }
+    # No global reroute of every net here: after antenna rounds with jumpers that took setup from -4.16 to
+    # -15.0 ns (run r12e)
     set nets [nets_named_in $message]
     if {$attempt >= 4 || ![regexp {DRT-(1010|1231)} $message] || [llength $nets] == 0} {
-      write_db $::env(STAGE_OUTPUT).failed
       error "eco: detailed routing stopped: $message"
     }
     set dropped 0
@@ -187,6 +182,13 @@ proc route_detailed {report} {
 read_extracted $::env(STAGE_INPUT) $reports/eco_before
 est::set_parasitics_src placement
 set before [eco_figures "before the ECO" $reports/eco_limits_before.rpt]
+
+# The ECO's changes are judged before they are kept: the stage writes a trial database, extracts it, and keeps it
+# only if setup and hold at both corners are no worse, no limit has more violators and the routing is clean.
+# Otherwise it writes its input unchanged, and the table says why.
+set trial $::env(STAGE_OUTPUT).trial
+file delete -force $trial
+if {[catch {
 
 # Note every cell and net as routed
 set cells_before [cell_states]
@@ -317,7 +319,7 @@ check_antennas -report_file $reports/eco_antennas.rpt
 for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
   puts "eco: antenna round $round, [ant::antenna_violation_count] nets"
   remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode {*}$antenna_options -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   filler_placement $fill_cells
   global_connect
   set drc_count [route_detailed $reports/eco_drc.rpt]
@@ -334,11 +336,70 @@ foreach net $changed {
   lappend rerouted [$net getName]
 }
 puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna ratio"
-write_stage
+puts "eco: writing the trial database $trial"
+write_db $trial
 
 # Time the written wires after the ECO
-read_extracted $::env(STAGE_OUTPUT) $reports/eco_after
+read_extracted $trial $reports/eco_after
 set after [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
+
+} message]} {
+  puts "eco: ERROR $message"
+  set verdict "rejected: the ECO stopped ($message)"
+  set after {}
+  foreach {name value} $before {
+    dict set after $name "-"
+  }
+  foreach name {added resized moved removed drc_count antenna_nets diodes} {
+    if {![info exists $name]} {
+      set $name "-"
+    }
+  }
+  foreach name {changed rerouted} {
+    if {![info exists $name]} {
+      set $name {}
+    }
+  }
+} else {
+  # Keep the trial only if no figure got worse, and the routing and antennas are clean
+  set worse {}
+  foreach corner {slow fast} {
+    foreach kind {setup hold} {
+      set name "$kind worst slack, $corner (ns)"
+      if {[dict get $after $name] < min(0.0, [dict get $before $name])} {
+        lappend worse $name
+      }
+      set name "$kind TNS, $corner (ns)"
+      if {[dict get $after $name] < [dict get $before $name]} {
+        lappend worse $name
+      }
+    }
+  }
+  foreach name {"pins over the slew limit" "pins over the capacitance limit" "pins over the fanout limit"} {
+    if {[dict get $after $name] > [dict get $before $name]} {
+      lappend worse $name
+    }
+  }
+  if {$drc_count > 0} {
+    lappend worse "$drc_count routing violations"
+  }
+  if {$antenna_nets > 0} {
+    lappend worse "$antenna_nets nets over the antenna ratio"
+  }
+  if {[llength $worse]} {
+    set verdict "rejected: [join $worse {, }]"
+  } else {
+    set verdict "kept"
+  }
+}
+
+# Write the stage's database: the trial if kept, else the input as it was
+if {$verdict eq "kept"} {
+  file rename -force $trial $::env(STAGE_OUTPUT)
+} else {
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+}
+puts "eco: ECO $verdict"
 
 # Write the before-and-after table
 set channel [open $reports/eco.rpt w]
@@ -355,6 +416,7 @@ puts $channel [format "%-36s %10s %10s" "nets rerouted" "" [llength [lsort -uniq
 puts $channel [format "%-36s %10s %10s" "antenna diodes added" "" $diodes]
 puts $channel [format "%-36s %10s %10s" "routing violations" "" $drc_count]
 puts $channel [format "%-36s %10s %10s" "nets over the antenna ratio" "" $antenna_nets]
+puts $channel "ECO $verdict"
 close $channel
 puts "eco: table in $reports/eco.rpt"
 puts [exec cat $reports/eco.rpt]

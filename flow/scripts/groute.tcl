@@ -67,7 +67,7 @@ report_worst_slack -min
 report_tns -max
 
 # Repair antennas and check them
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $antenna_diode {*}$antenna_options -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $reports/route_antennas_global.rpt
 
 # Fill the rows before detailed routing and connect the new cells' supplies

@@ -30,7 +30,11 @@ if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
 # so timing it at the functional period made repair chase its 6,700-load net (run r12).
 unset_case_analysis [get_ports scan_mode]
 
+# Wire parasitics for the estimates: the platform's figures, then each layer's and cut's fitted to sign-off's
+# extraction, at both corners. The platform's read Metal5 at half its capacitance and the cuts at a tenth of their
+# resistance, so global routing read run r12's worst path 2.7 ns better than sign-off did.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/settings/rc.tcl
 
 # Stop on endpoints without a constraint, apart from those named in allowed
 proc check_constrained {allowed} {

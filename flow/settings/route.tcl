@@ -16,13 +16,16 @@ set overflow_allowed 0
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
+# Diodes only: jumpers change the guides of routed nets, after which detailed routing refused them (DRT-0352, run
+# r12e), and global routing's repair went 40 minutes without output after inserting 60 jumpers (run r13)
+set antenna_options -diode_only
 
 # Fill cells without decap, because decap cells break Metal1 spacing (M1.b) on this kit
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed routing rounds, and rounds of antenna repair after it
 set route_end_iteration 64
-set antenna_rounds 2
+set antenna_rounds 3
 
 # Routed ECO: the buffer that splits a clock net over the fanout limit
 set eco_clock_buffer sg13g2_buf_8
