@@ -118,7 +118,7 @@ gds: $(HANDOFF)/final.gds
 cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_BUILD)/5_place.odb
 groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tcl flow/scripts/congestion.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
-eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
+eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_session.tcl flow/scripts/eco_extract.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
 final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_2_eco.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb

@@ -20,55 +20,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extract a written database in a session of its own and read it at both corners. Extraction drops the
-# router's patch shapes from every wire, so it never runs on the database that this stage writes.
-proc read_extracted {database prefix} {
-  puts "eco: extracting $database"
-  file delete -force $prefix.spef
-  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix.spef EXTRACT_THREADS=$::threads \
-    openroad -no_init -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
-  if {![file exists $prefix.spef]} {
-    error "eco: extraction wrote no $prefix.spef"
-  }
-
-  # Scale wire capacitance to the corners' RC extremes, 12% over nominal at slow and 12% under at fast
-  set channel [open $prefix.spef]
-  set text [read $channel]
-  close $channel
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
-      error "eco: no C_UNIT line in $prefix.spef"
-    }
-    set channel [open ${prefix}_$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
-}
-
-# Read slack at both corners and the limit violators
-proc eco_figures {title report} {
-  set channel [open $report w]
-  puts $channel [with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }]
-  close $channel
-  set figures {}
-  foreach corner {slow fast} {
-    dict set figures "setup worst slack, $corner (ns)" [format %.3f [sta::worst_slack -max -corner $corner]]
-    dict set figures "setup TNS, $corner (ns)" [format %.1f [sta::total_negative_slack -max -corner $corner]]
-    dict set figures "hold worst slack, $corner (ns)" [format %.3f [sta::worst_slack -min -corner $corner]]
-    dict set figures "hold TNS, $corner (ns)" [format %.2f [sta::total_negative_slack -min -corner $corner]]
-  }
-  dict set figures "pins over the slew limit" [sta::max_slew_violation_count]
-  dict set figures "pins over the capacitance limit" [sta::max_capacitance_violation_count]
-  dict set figures "pins over the fanout limit" [sta::max_fanout_violation_count]
-  puts "eco: $title"
-  dict for {name value} $figures {
-    puts [format "eco:   %-34s %10s" $name $value]
-  }
-  return $figures
-}
+source flow/scripts/eco_procs.tcl
 
 # Each cell's master and place, and each signal net's pins
 proc cell_state {inst} {
@@ -126,62 +78,14 @@ proc changed_nets {cells_before nets_before} {
   return $changed
 }
 
-# Drop a net's wire, so that the detailed router routes it again from its guide
-proc drop_wire {net} {
-  if {[$net getWire] eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy [$net getWire]
-  lappend ::rerouted [$net getName]
-  return 1
-}
-
-# Nets named in a router message, directly or by one of their pins
-proc nets_named_in {message} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [regsub -all {[(),]} $message " "] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Route in detail. The router can stop on a net that it cannot read back (DRT-1010) or on a pin that it
-# finds no access to (DRT-1231), also on nets that the ECO left alone. Drop those nets' wires and route again.
-proc route_detailed {report} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
-      return [detailed_route_num_drvs]
-    }
-    # No global reroute of every net here: after antenna rounds with jumpers that took setup from -4.16 to
-    # -15.0 ns (run r12e)
-    set nets [nets_named_in $message]
-    if {$attempt >= 4 || ![regexp {DRT-(1010|1231)} $message] || [llength $nets] == 0} {
-      error "eco: detailed routing stopped: $message"
-    }
-    set dropped 0
-    foreach net $nets {
-      incr dropped [drop_wire $net]
-    }
-    puts "eco: detailed routing stopped ($message), $dropped more wires dropped"
-  }
-}
-
 # Time the routed wires before the ECO. Repair then estimates the nets that it changes from placement: without
 # a source it falls back to wire load models and cannot buffer (RSZ-0075), and estimate_parasitics itself would
 # replace the extracted wires.
 read_extracted $::env(STAGE_INPUT) $reports/eco_before
 est::set_parasitics_src placement
 set before [eco_figures "before the ECO" $reports/eco_limits_before.rpt]
+check_antennas -report_file $reports/eco_antennas_before.rpt
+set antenna_before [ant::antenna_violation_count]
 
 # The ECO's changes are judged before they are kept: the stage writes a trial database, extracts it, and keeps it
 # only if setup and hold at both corners are no worse, no limit has more violators and the routing is clean.
@@ -313,35 +217,29 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Route in detail, then repair antennas that the wires left and route the diodes in
+# Route in detail, and write the routed database
 set drc_count [route_detailed $reports/eco_drc.rpt]
-check_antennas -report_file $reports/eco_antennas.rpt
-for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
-  puts "eco: antenna round $round, [ant::antenna_violation_count] nets"
-  remove_fillers
-  repair_antennas $antenna_diode {*}$antenna_options -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
-  global_connect
-  set drc_count [route_detailed $reports/eco_drc.rpt]
-  check_antennas -report_file $reports/eco_antennas.rpt
-}
-set antenna_nets [ant::antenna_violation_count]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $antenna_diode && ![dict exists $cells_before [$inst getName]]} {
-    incr diodes
-  }
-}
 foreach net $changed {
   lappend rerouted [$net getName]
 }
-puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna ratio"
-puts "eco: writing the trial database $trial"
-write_db $trial
+puts "eco: $drc_count routing violations after the ECO's detailed route"
+write_db $trial.routed
 
-# Time the written wires after the ECO
-read_extracted $trial $reports/eco_after
-set after [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
+# Repair antennas in a session of its own, as the routing stage does. In this session the global router keeps the
+# congestion of the incremental route, and after repair_antennas the detailed router refused every guide
+# (DRT-0352 with diodes only, on r12's database).
+run_session antenna $trial.routed $trial $reports/eco_antenna.txt
+set antenna [read_result $reports/eco_antenna.txt]
+if {[dict get $antenna rounds] > 0} {
+  set drc_count [dict get $antenna drc_count]
+}
+set antenna_nets [dict get $antenna antenna_nets]
+set diodes [dict get $antenna diodes]
+puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna ratio, $diodes diodes added"
+
+# Time the written wires after the ECO, in a session that reads the trial database
+run_session judge $trial $reports/eco_after $reports/eco_after.txt
+set after [read_result $reports/eco_after.txt]
 
 } message]} {
   puts "eco: ERROR $message"
@@ -361,7 +259,7 @@ set after [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
     }
   }
 } else {
-  # Keep the trial only if no figure got worse, and the routing and antennas are clean
+  # Keep the trial only if no figure got worse, the routing is clean and no more nets break an antenna rule
   set worse {}
   foreach corner {slow fast} {
     foreach kind {setup hold} {
@@ -383,8 +281,8 @@ set after [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
   if {$drc_count > 0} {
     lappend worse "$drc_count routing violations"
   }
-  if {$antenna_nets > 0} {
-    lappend worse "$antenna_nets nets over the antenna ratio"
+  if {$antenna_nets > $antenna_before} {
+    lappend worse "$antenna_nets nets over the antenna ratio against $antenna_before before"
   }
   if {[llength $worse]} {
     set verdict "rejected: [join $worse {, }]"
@@ -399,6 +297,7 @@ if {$verdict eq "kept"} {
 } else {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
 }
+file delete -force $trial $trial.routed
 puts "eco: ECO $verdict"
 
 # Write the before-and-after table
@@ -415,7 +314,7 @@ puts $channel [format "%-36s %10s %10s" "nets changed" "" [llength $changed]]
 puts $channel [format "%-36s %10s %10s" "nets rerouted" "" [llength [lsort -unique $rerouted]]]
 puts $channel [format "%-36s %10s %10s" "antenna diodes added" "" $diodes]
 puts $channel [format "%-36s %10s %10s" "routing violations" "" $drc_count]
-puts $channel [format "%-36s %10s %10s" "nets over the antenna ratio" "" $antenna_nets]
+puts $channel [format "%-36s %10s %10s" "nets over the antenna ratio" $antenna_before $antenna_nets]
 puts $channel "ECO $verdict"
 close $channel
 puts "eco: table in $reports/eco.rpt"

@@ -1,0 +1,58 @@
+# A session of the ECO stage on a written database: antenna rounds (ECO_TASK=antenna) or timing of the
+# extracted wires (ECO_TASK=judge). Figures go to ECO_RESULT.
+
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+set reports $::env(FLOW_REPORTS)
+source flow/scripts/eco_procs.tcl
+
+switch -- $::env(ECO_TASK) {
+  antenna {
+    set_routing_layers -signal Metal2-$max_routing_layer
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    proc diode_count {} {
+      set count 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_diode} {
+          incr count
+        }
+      }
+      return $count
+    }
+    set diodes_before [diode_count]
+    set drc_count 0
+    set rounds 0
+    check_antennas -report_file $reports/eco_antennas.rpt
+    for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+      puts "eco: antenna round $round, [ant::antenna_violation_count] nets"
+      remove_fillers
+      repair_antennas $antenna_diode {*}$antenna_options -iterations $antenna_iterations \
+        -ratio_margin $antenna_ratio_margin
+      filler_placement $fill_cells
+      global_connect
+      set drc_count [route_detailed $reports/eco_drc.rpt]
+      incr rounds
+      check_antennas -report_file $reports/eco_antennas.rpt
+    }
+    write_db $::env(STAGE_OUTPUT)
+    write_result $::env(ECO_RESULT) [dict create rounds $rounds drc_count $drc_count \
+      antenna_nets [ant::antenna_violation_count] diodes [expr {[diode_count] - $diodes_before}]]
+  }
+  judge {
+    read_extracted $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    write_result $::env(ECO_RESULT) [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
+  }
+  default {
+    error "eco: unknown task $::env(ECO_TASK)"
+  }
+}
