@@ -66,11 +66,13 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 insert_buffer -net clk_core -buffer_cell $cts_root_buffer -location [list [expr {$port_x + 10}] $port_y] \
   -buffer_name clkbuf_port -net_name clknet_port
 
-# Repeat clock wires that cross the macro rows, with the tree's own buffers rather than small ones
-set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}]
-set_dont_use $small_buffers
-repair_clock_nets -max_wire_length $cts_wire_length
-unset_dont_use $small_buffers
+# Repeat clock wires longer than cts_wire_length, with the tree's own buffers rather than small ones (0: none)
+if {$cts_wire_length > 0} {
+  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}]
+  set_dont_use $small_buffers
+  repair_clock_nets -max_wire_length $cts_wire_length
+  unset_dont_use $small_buffers
+}
 
 # Split the loads of an overloaded clock net into groups of at most the cluster size, halving the longer side each time
 proc split_loads {iterms limit} {

@@ -43,22 +43,27 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $reports/gro
 report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/groute_hold.rpt
 write_db [file dirname $::env(STAGE_OUTPUT)]/7_0_global.odb
 
-# Repair with global routing parasitics, then reroute what moved
+# Repair with global routing parasitics, then route what moved and what repair added
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 puts "route: [join_fences [expr {round($halo_pin_edge * $dbu)}]] new cells joined the fence they stand in"
 detailed_placement -max_displacement {800 400}
-global_route -end_incremental -allow_congestion
+set congested [end_incremental_route]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 puts "route: [join_fences [expr {round($halo_pin_edge * $dbu)}]] new cells joined the fence they stand in"
 detailed_placement -max_displacement {800 400}
+set congested [expr {[end_incremental_route] || $congested}]
 
-# Route every net again, because an incremental route can end congested without a summary (GRT-0115), and
-# detailed routing then refuses the guides (DRT-0352)
-set overflow [route_globally $congestion_iterations $reports/route_congestion_repaired.rpt]
-stop_on_overflow $overflow $overflow_allowed $reports/route_congestion_repaired.rpt
+# Route every net again only if an incremental route left congestion. Run r14 routed every net again after
+# repair as a rule, and that took the repaired -1.42 ns back to -3.46 ns and hold from -0.09 to -0.44 ns.
+if {$congested} {
+  puts "route: routing every net again"
+  set overflow [route_globally $congestion_iterations $reports/route_congestion_repaired.rpt]
+  stop_on_overflow $overflow $overflow_allowed $reports/route_congestion_repaired.rpt
+}
 dump_congestion $reports/route_congestion.csv
 estimate_parasitics -global_routing
 puts "route: after repair at global routing"

@@ -19,3 +19,16 @@ proc stop_on_overflow {overflow allowed report} {
     error "route: global routing overflows by $overflow, see $report"
   }
 }
+
+# End an incremental global route and say whether it left congestion. The router then reports only a warning
+# (GRT-0115) and no congestion summary, and detailed routing refuses the guides (DRT-0352).
+proc end_incremental_route {} {
+  set result [with_output_to_variable text "global_route -end_incremental -allow_congestion"]
+  puts -nonewline $text
+  if {$result ne ""} {
+    error "route: the incremental global route stopped: $result"
+  }
+  set congested [regexp {GRT-0115} $text]
+  puts "route: incremental global route [expr {$congested ? {left congestion} : {ended without congestion}}]"
+  return $congested
+}

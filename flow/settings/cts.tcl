@@ -6,9 +6,12 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# A buffer every 300 um of the tree's trunks. With the fitted wire estimate a buffer every 100 um gave 13 to 14
+# buffers from the root to a register (2.6 ns of insertion at slow); 300 um gives 7 to 8 (run r14 notes)
+set cts_buffer_distance 300
 
-# Clock wires longer than this (um) get a repeater
+# Clock wires longer than this (um) get a repeater; 0 for none. Without repeaters the placed arrival range narrowed
+# from 0.57 to 0.43 ns, but the first global route read -4.13 ns against -2.98 with them (run r14 notes)
 set cts_wire_length 450
 
 # Gated branches further than this from the free registers' mean are moved to another tap (ns)

@@ -5,8 +5,10 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Global routing capacity left to each layer, most taken from Metal2 for pin access
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing capacity taken from each layer for pin access. With 0.65 on Metal2 and 0.5 on Metal3, short nets
+# of the stage 5 twiddle were routed 200 um round (0.1 pF for a 40 um net), and r14's first global route read
+# -5.18 ns; with these -3.47 ns and 3% less wire (run r14 notes)
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 40
 
 # Stop at global routing on any overflow
