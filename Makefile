@@ -9,7 +9,9 @@ DESIGN_CONFIG ?= flow/config.mk
 include $(DESIGN_CONFIG)
 
 FLOW_BUILD ?= build/flow
-THREADS ?= 8
+# Threads for every stage; results repeat exactly only at the same count
+THREADS ?= 12
+export THREADS
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/havre_esp/base
 SUMS := $(FLOW_BUILD)/sums

@@ -100,7 +100,8 @@ set nets_before [net_states]
 
 # Repair slew, capacitance, setup and hold on the extracted wires, with the clock tree left as built
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_all -slew_margin 10 -cap_margin 10
+check_fanout $max_signal_fanout
 
 # Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
 # slow and a repair of every endpoint ran for over 15 minutes

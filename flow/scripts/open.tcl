@@ -1,6 +1,7 @@
 # Stage setup
 
-set_thread_count 8
+# Threads: the Makefile's THREADS, pinned, since a run repeats exactly only at the same count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Read both corners
 define_corners slow fast
@@ -132,4 +133,30 @@ proc count_cells {path synthesized} {
   close $channel
   puts "stage: cell counts in $path"
   puts [exec cat $path]
+}
+
+# Repair slew, capacitance and fanout with scan_en free. The stages hold scan_en low for timing, and repair leaves a
+# net that carries a constant alone, which left one buffer driving all 6,721 scan enable pins (runs r13 and r14).
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Stop on a signal net with more loads than limit, the clock tree's nets apart
+proc check_fanout {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $limit} {
+      lappend over "[$net getName] ($loads loads)"
+    }
+  }
+  puts "stage: [llength $over] signal nets over $limit loads"
+  if {[llength $over]} {
+    error "stage: signal nets over $limit loads: [join [lrange $over 0 9] {, }]"
+  }
 }

@@ -224,7 +224,8 @@ detailed_placement -max_displacement {800 400}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_all -slew_margin 20 -cap_margin 20
+check_fanout $max_signal_fanout
 
 # Repair setup paths
 estimate_parasitics -placement

@@ -25,3 +25,7 @@ set path_classes {
   "twiddle multipliers" {list -to [get_cells -hierarchical {*u_twiddle/*}]}
   "scan enable" {list -from [get_ports scan_en]}
 }
+
+# Most loads on a signal net after repair; the kit's Liberty gives a fanout limit of 8, and repair leaves the
+# reset and enable trees within it, so anything far above it is a net that repair never saw
+set max_signal_fanout 32
