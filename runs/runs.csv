@@ -21,3 +21,5 @@ r12p,2026-12-26,8f6a2a7 (r09e scan database) with scratch scripts,global placeme
 r12,2026-12-26,6ee200e (flow ad74dd2),sign-off of the routed layout (extracted slack),-4.16,-407.9,-0.031,0,0,2823961
 r13,2026-12-26,ce58635,global routing after repair (scan_en held; ports buffered; stopped in antenna repair),-1.04,-13.37,-0.05,0,not run,2823961
 r12e,2026-12-26,4011eda (ECO scripts) on the r12 database,ECO stage (repair on own extraction; two antenna rounds fell back to a global reroute),-15.02,-1295.9,0.068,not read,0,2823961
+r14,2026-12-26,9d26e26 (clean checkout),global routing after repair (stopped in the antenna check: one scan_en net of 6720 loads),-3.46,-125.05,-0.44,0,not reached,2823961
+r14x,2026-12-26,9d26e26 with trial settings,first global route on r14's placement: layer adjustments and clock tree buffer distance (six tries; see r14),-2.98,-238.66,not read,0,not run,2823961

@@ -123,10 +123,11 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make check` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage; each saves a database under build/flow |
-| `make eco` | a repair round on the routed database, from its own extraction, with the changed nets routed again; not yet part of the final views (runs r11, r12) |
+| `make eco` | a repair round on the routed database, from its own extraction, with the changed nets routed again and antenna rounds in a session of their own; it keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads its output (run r14) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, one SDC for each mode and the pin table) under build/havre_esp/views |
 | `make handoff-check` | reads every view in fresh sessions as the chip would and compares the Liberty models with flat timing |
 | `make unit-picture`, `make congestion-picture` | the placed cells by unit and the global routing congestion map, as in doc/images |
+| `make calibrate-rc CALIBRATE_RUN=NAME` | fits the flow's wire estimate (flow/settings/rc.tcl) to a routed run's DEF and its sign-off SPEF (run r14) |
 | `make own-checks` | the project's own checks: scan shift simulation, four-state run, clock report, TopMetal2 spacing, utilization |
 | `make signoff` | every stage from a clean checkout to GDS, then the full sign-off (recorded in runs/signoff.csv), the own checks, the hand-off views and their read-in check |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
