@@ -86,6 +86,7 @@ est::set_parasitics_src placement
 set before [eco_figures "before the ECO" $reports/eco_limits_before.rpt]
 check_antennas -report_file $reports/eco_antennas_before.rpt
 set antenna_before [ant::antenna_violation_count]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_before_ends.rpt
 
 # The ECO's changes are judged before they are kept: the stage writes a trial database, extracts it, and keeps it
 # only if setup and hold at both corners are no worse, no limit has more violators and the routing is clean.
@@ -298,7 +299,11 @@ if {$verdict eq "kept"} {
 } else {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
 }
-file delete -force $trial $trial.routed
+# A rejected trial stays beside the output for diagnosis
+if {[file exists $trial]} {
+  file rename -force $trial $::env(STAGE_OUTPUT).rejected
+}
+file delete -force $trial.routed
 puts "eco: ECO $verdict"
 
 # Write the before-and-after table

@@ -29,9 +29,10 @@ proc read_extracted {database prefix} {
 # Read slack at both corners and the limit violators
 proc eco_figures {title report} {
   set channel [open $report w]
-  puts $channel [with_output_to_variable text {
+  with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }]
+  }
+  puts $channel $text
   close $channel
   set figures {}
   foreach corner {slow fast} {

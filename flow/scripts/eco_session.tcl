@@ -50,6 +50,9 @@ switch -- $::env(ECO_TASK) {
   }
   judge {
     read_extracted $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_after_ends.rpt
+    report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $reports/eco_after_setup.rpt
+    report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/eco_after_hold.rpt
     write_result $::env(ECO_RESULT) [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
   }
   default {
