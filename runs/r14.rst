@@ -166,3 +166,38 @@ The same commit pins every stage to the Makefile's thread count (12);
 open.tcl had fixed 8 whatever the Makefile said. Global routing after
 repair now routes only the changed nets, and every net again only if an
 incremental route left congestion (commit 9a3a63e).
+
+ECO trial on r12
+----------------
+
+The ECO stage of commit f8af70e ran on r12's routed database (4 threads,
+about 110 minutes). Its detailed route of the 816 changed nets and of
+1,537 nets with off-grid SRAM pin access ended with no violation; the
+antenna session then ran two rounds (51 nets, then 4) with diodes only,
+with no DRT-0352 this time, and left no net over the antenna ratio. The
+judging session read:
+
+.. code-block:: text
+
+   figure                                   before      after
+   setup worst slack, slow (ns)             -4.162     -8.502
+   setup TNS, slow (ns)                     -409.0     -383.1
+   hold worst slack, fast (ns)              -0.031      0.081
+   pins over the slew limit                    243         85
+   pins over the capacitance limit              91         32
+   pins over the fanout limit                    5         13
+   antenna diodes added                                   178
+   routing violations                                       0
+   nets over the antenna ratio                   1          0
+   ECO rejected: setup worst slack, slow (ns), pins over the fanout limit
+
+So the stage passed r12's database on unchanged, as designed. Comparing
+the two extractions net by net (scripts not kept; the SPEF files of the
+trial), 71 nets gained over 50 fF, most of them short nets of the stage
+5 twiddle's imaginary and real multipliers that the incremental global
+route of the ECO sent round the congested area (``u_imag/_1513_``, 8 fF
+before, 391 fF after). The incremental route ends with
+``[WARNING GRT-0115] Global routing finished with congestion`` in that
+region. The trial database itself was deleted and the stage's limit
+reports were empty; commit 513efc4 keeps a rejected trial and writes the
+reports and the worst paths before and after.
