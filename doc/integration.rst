@@ -8,8 +8,8 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-run ``r12``, written and read in as described in the hand-off record under
-``runs/``. Run ``r12`` is not signed off. Its open items stand in
+run ``r15``, written and read in as described in the hand-off record under
+``runs/``. Run ``r15`` is not signed off. Its open items stand in
 ``signoff/pending``, and the ones that reach the chip are given below.
 
 Outline
@@ -31,7 +31,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r12``.
+are pin centres along the edge, as built in ``r15`` (the same as in ``r12``).
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -127,7 +127,7 @@ RM_IHPSG13_2P_256x32_c2_bm_bist).
 The SPEF files come from the rules file that OpenROAD-flow-scripts
 provides for the kit. It holds one typical process corner, so the two
 files are equal and neither contains the spread of wire resistance and
-capacitance between corners. 505 drivers have no parasitics in them. Each
+capacitance between corners. 522 drivers have no parasitics in them. Each
 is an output without a load (a dummy load cell of the clock tree or an
 unused SRAM data output), so it has no wire.
 
@@ -135,7 +135,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_fft/stage[2].line.u_delay/line[15][18]$_DFF_P_/CLK`` in ``r12``. The
+which is ``u_fft/stage[1].rotation.u_twiddle/imag_part[0][28]$_DFF_P_/CLK`` in ``r15``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -154,7 +154,7 @@ hold and latest clock-to-output figures, which agree with flat timing of
 the routed netlist and its SPEF within 7 ps at both corners. Set the
 derate to 1.0 on the ``havre_esp`` cells of the models at the chip, so
 that it is not counted twice. The earliest clock-to-output is written
-from the latest path, so it is 150 to 357 ps later than flat timing gives.
+from the latest path, so it is 114 to 330 ps later than flat timing gives (run r15).
 Time hold at the ``m_axis`` and ``s_axis_tready`` neighbours flat with the
 netlist and SPEF, or keep that margin. The full comparison is in the
 hand-off record.
@@ -209,25 +209,24 @@ Clock
 
 The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
-The clock pin has 18.0 fF of input capacitance in the slow model, because a buffer stands at the pin. The
+The clock pin has 18.4 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r12``, one corner per session.
+clock pin on the extracted parasitics of ``r15``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
 ====== ============================= ===================== =============================
-slow   2.362 to 3.778                2.753                 2.254 to 2.792
-fast   1.029 to 1.843                1.204                 0.982 to 1.223
+slow   1.785 to 2.583                2.085                 1.714 to 2.062
+fast   0.780 to 1.157                0.913                 0.754 to 0.913
 ====== ============================= ===================== =============================
 
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r12`` (1.416 ns at slow) is far over the
-block's own skew limit, so the registers at the stream ports do not all see
-the mean (five output port registers lie 0.513 ns from it). The latest
-registers hang on a leaf net of the stage 5 twiddle that runs round a bank
-island, which is one of the open items of ``r12``.
+Note that the spread of ``r15`` (0.797 ns at slow) is over the block's
+own skew limit of 0.30 ns. The registers at the stream ports lie within
+0.255 ns of the mean at slow, inside sign-off's 0.5 ns port skew limit,
+but the chip should allow for that much at the block's edge.
 
 Reset
 -----
@@ -259,9 +258,9 @@ x = 1449.26 um that runs only from y = 1140.9 um up. The LEF gives every
 strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
-The block used 0.11% (1.29 mV) of static drop on VSS and 0.07% on VDD at
-sign-off of ``r12``, with every TopMetal1 strap taken as a source, at the
-workload's activity (84.3 mW).
+The block used 0.055% (0.66 mV) of static drop on VSS and 0.050% on VDD at
+sign-off of ``r15``, with every TopMetal1 strap taken as a source, at the
+workload's activity (83.8 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.89%, down to the straps.
 
@@ -298,9 +297,8 @@ What was not checked
   been run.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- Run ``r12`` misses setup by 4.16 ns and hold by 0.031 ns inside the
-  block and has slew, capacitance, port buffer, clock slew and skew and
-  one antenna miss (``signoff/pending``). The flow buffers every port
-  since commit ce58635, which r12 predates.
+- Run ``r15`` misses setup by 1.00 ns inside the block (62 endpoints, in
+  the stage 5 twiddle above all), has six pins over the capacitance limit
+  and one register clock pin at 161 ps of clock slew (``signoff/pending``).
   The views are written from it so that you can start integration, and
   the figures in this note will change with the final database.

@@ -214,3 +214,44 @@ path. The clock tree path arcs of clk_core carry no derate, and the
 clock-to-output tables are checked only at the constrained load. The
 models carry the block's derate, so a chip that applies its own derate
 to them counts it twice; the integration notes ask for 1.0 on the block.
+
+Views of r15
+------------
+
+``make handoff handoff-check`` ran on the routed database of run r15 (the
+detailed routing database through ``make final``, in a build folder of its
+own, as r15 below describes). Every one of the 14 checks passed: the
+views read alone, the LEF has 124 pins, the pin order matches both
+neighbor tables, the GDS has one top cell with the LEF's size and no
+TopMetal2 shape, the netlist links 70,121 instances with every loaded net
+annotated in each corner and mode (522 outputs without a load have no
+wire), and both models agree with flat timing within 20 ps on every
+judged figure.
+
+Model minus flat on r15, widest port of each group (ps); the earliest
+clock-to-output is not judged:
+
+====== ============================ ====== ========= ========= ========= =================
+Corner Ports                        Figure Model ns  Flat ns   Widest ps Port
+====== ============================ ====== ========= ========= ========= =================
+slow   s_axis_tdata, tvalid, tlast  setup  -0.495    -0.495    -0.1      s_axis_tdata[22]
+slow   s_axis_tdata, tvalid, tlast  hold   1.348     1.348     0.1       s_axis_tdata[19]
+slow   m_axis_tready                setup  1.116     1.116     0.0       m_axis_tready
+slow   m_axis_tready                hold   0.953     0.953     0.0       m_axis_tready
+slow   s_axis_tready                late   2.670     2.671     -0.2      s_axis_tready
+slow   s_axis_tready                early  2.635     2.385     250.8     s_axis_tready
+slow   m_axis_tdata, tvalid, tlast  late   3.640     3.640     -1.1      m_axis_tdata[6]
+slow   m_axis_tdata, tvalid, tlast  early  2.587     2.341     329.6     m_axis_tdata[3]
+fast   s_axis_tdata, tvalid, tlast  setup  -0.311    -0.311    0.0       s_axis_tdata[31]
+fast   s_axis_tdata, tvalid, tlast  hold   0.668     0.668     0.1       s_axis_tdata[29]
+fast   m_axis_tready                setup  0.326     0.326     0.0       m_axis_tready
+fast   m_axis_tready                hold   0.506     0.506     0.0       m_axis_tready
+fast   s_axis_tready                late   1.211     1.211     -0.1      s_axis_tready
+fast   s_axis_tready                early  1.197     1.083     113.9     s_axis_tready
+fast   m_axis_tdata, tvalid, tlast  late   1.603     1.603     -1.2      m_axis_tdata[6]
+fast   m_axis_tdata, tvalid, tlast  early  1.193     1.080     145.2     m_axis_tdata[3]
+====== ============================ ====== ========= ========= ========= =================
+
+The earliest clock-to-output of the models is still 114 to 330 ps later
+than flat timing gives, as on r12, so a chip that times hold at the
+block's outputs from the models reads that much too much margin there.
