@@ -23,3 +23,4 @@ r13,2026-12-26,ce58635,global routing after repair (scan_en held; ports buffered
 r12e,2026-12-26,4011eda (ECO scripts) on the r12 database,ECO stage (repair on own extraction; two antenna rounds fell back to a global reroute),-15.02,-1295.9,0.068,not read,0,2823961
 r14,2026-12-26,9d26e26 (clean checkout),global routing after repair (stopped in the antenna check: one scan_en net of 6720 loads),-3.46,-125.05,-0.44,0,not reached,2823961
 r14x,2026-12-26,9d26e26 with trial settings,first global route on r14's placement: layer adjustments and clock tree buffer distance (six tries; see r14),-2.98,-238.66,not read,0,not run,2823961
+r15,2026-12-26,0bdda9a (clean checkout; make signoff),sign-off of the detailed routing database through make final (DRC apart; the make signoff run was in its ECO stage),-1.003,-16.85,0.070,0,0,2823961
