@@ -151,3 +151,39 @@ scripts/congestion_picture.py from the CSV that the global routing stage
 writes (55,755 grid cells, mean 73.6% of the kept capacity, none over
 100%). The corridor between the two bank islands and the bank
 datapaths' rows along the islands' pin edges are the fullest.
+
+ECO stage
+---------
+
+The ECO stage of ``make signoff`` ran on r15's routed database and
+rejected its own changes:
+
+.. code-block:: text
+
+   figure                                   before      after
+   setup worst slack, slow (ns)             -1.003     -3.460
+   setup TNS, slow (ns)                      -16.8      -67.9
+   hold worst slack, fast (ns)               0.070      0.054
+   pins over the slew limit                      0          0
+   pins over the capacitance limit               6          6
+   pins over the fanout limit                   30          0
+   cells added                                            100
+   cells resized                                           65
+   nets changed                                           412
+   nets rerouted                                         1951
+   antenna diodes added                                    22
+   routing violations                                       0
+   nets over the antenna ratio                   0          0
+   ECO rejected: setup worst slack, slow (ns), setup TNS, slow (ns)
+
+Its extraction read the same -1.003 ns as sign-off. The repair and both
+detailed routes (the changed nets, then two antenna rounds of 14 and 1
+nets in their own session) ran clean, but the rerouted nets came out
+longer, as on r12's database, and setup fell to -3.46 ns. The stage
+therefore wrote its input unchanged: ``7_2_eco.odb`` equals
+``7_route.odb``, and ``make final`` then wrote an ``8_final.odb`` equal,
+byte for byte, to the one that the sign-off above read. Sign-off reads no
+fanout miss where the ECO's own report reads 30 before; sign-off counts
+antenna diodes as capacitance and not as fanout, which is the likely
+difference, but this was not checked. The next ECO must route its changed nets
+without the detours, or change only cell sizes.
