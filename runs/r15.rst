@@ -89,11 +89,18 @@ runs/signoff.csv.
    SIGNOFF FAIL havre_esp (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical;
          not applicable: frozen, rebuilt, levels, faults; not run: drc, record
 
+   (the DRC part)
+   PASS  drc          3 of 3 items passed, 4265 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
 Hold passes at both corners in both modes (worst +0.070 ns at fast), as
 do slew, fanout, port buffers, port skew (0.255 ns at slow against 0.5),
 recovery and removal. No net breaks an antenna rule, so antenna failed
 only on its stale pending row, which is now removed. rtl (15 of 22,528
-points on 20,000 random cycles), equiv, gatesim, LVS, IR drop (0.055% on
+points on 20,000 random cycles), equiv, gatesim, LVS, DRC (the kit's
+decks, no marker, 71 minutes), IR drop (0.055% on
 VSS, 0.050% on VDD), power (83.8 mW on the workload), bench (one echo
 every 136 cycles, pulse start 9 cycles), coverage, mutants and the rest
 passed.
@@ -187,3 +194,8 @@ fanout miss where the ECO's own report reads 30 before; sign-off counts
 antenna diodes as capacitance and not as fanout, which is the likely
 difference, but this was not checked. The next ECO must route its changed nets
 without the detours, or change only cell sizes.
+
+``make signoff`` then went on to its sign-off run, which passed lock to
+lvs as above, and was stopped during its DRC. It recorded nothing, and
+its own checks, hand-off and read-in check did not run in it; they ran
+on the same database as described above.

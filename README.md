@@ -22,7 +22,7 @@ the mixer under the first delay line. The global routing congestion map
 of the same run is in the run record r15.
 
 The block is **not signed off**. Run r15, built from a clean checkout of
-commit 0bdda9a, is routed with no router violation and passes 24
+commit 0bdda9a, is routed with no router violation and passes 25
 sign-off checks, hold, DRC and LVS among them. Setup at the slow corner
 misses by 1.00 ns at 62 endpoints, six pins are over the capacitance
 limit and one register clock pin is over the clock slew limit. The open
@@ -56,7 +56,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | electrical | Liberty limits | slew and fanout met; 6 pins over the capacitance limit at slow (worst 338 fF against 300) | r15 sign-off |
 | clock slew | 150 ps at register clock pins, typical corner | one pin at 161 ps | r15 sign-off |
 | antennas | kit rule | no net over the ratio | r15 sign-off |
-| DRC and LVS | kit decks, no waiver | LVS passes (SRAMs as the kit's black boxes); DRC: see the run record | r15 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 71 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r15 sign-off |
 | hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.2 ps on every judged figure | r15 |
 | sign-off | SIGNOFF PASS at every corner and mode | not reached | r15 |
 
@@ -143,10 +143,12 @@ started it from a clean checkout of commit 0bdda9a, with build/ a link
 under /var/cache, on this 15-core machine with 12 threads: synthesis to
 placement took 15 minutes, the clock tree 3, global routing with its
 repairs 8, detailed routing with two antenna rounds 119, and the ECO
-stage was still running when the session's time ran out. Its sign-off
-figures come from the same routed database taken through `make final`
-apart: sign-off without DRC took about 20 minutes, and DRC alone took
-90 minutes in r12. The figures in the table come from run r15.
+stage took 50 minutes and rejected its own changes. The run was then
+stopped in its sign-off step, before its DRC had finished. Its sign-off figures
+come from the same routed database taken through `make final` apart
+(the final database is byte for byte the one that the chain wrote):
+sign-off without DRC took about 20 minutes, and DRC 71 minutes beside
+it. The figures in the table come from run r15.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
