@@ -195,7 +195,9 @@ antenna diodes as capacitance and not as fanout, which is the likely
 difference, but this was not checked. The next ECO must route its changed nets
 without the detours, or change only cell sizes.
 
-``make signoff`` then went on to its sign-off run, which passed lock to
-lvs as above, and was stopped during its DRC. It recorded nothing, and
+``make signoff`` then went on to its sign-off run. Every check but DRC
+finished there with the same result as above (the same passes, the same
+three open classes and the stale antenna row), and the run was stopped
+during its DRC. It recorded nothing, and
 its own checks, hand-off and read-in check did not run in it; they ran
 on the same database as described above.
