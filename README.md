@@ -76,10 +76,11 @@ fast corner for hold, with 5% derates and the specified uncertainty.
   insertion delay of 2.58 ns (2.0 ns), and bank 2's SRAM clock only
   0.023 ns ahead of the register mean.
 - The ECO stage is in the chain. Its antenna rounds now run clean in a
-  session of their own, but on r12's database its incremental global
-  route sent 71 short nets round the congested twiddle area and setup
-  went from -4.16 to -8.50 ns, so the stage rejected its own changes and
-  passed the database on. It has not yet improved a layout.
+  session of their own, but its incremental global route sends changed
+  nets round the congested twiddle area: setup went from -4.16 to
+  -8.50 ns on r12's database and from -1.00 to -3.46 ns on r15's, so the
+  stage rejected its own changes both times and passed the database on.
+  It has not yet improved a layout.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A configuration read that follows at once the write that ends the
