@@ -190,11 +190,13 @@ include scripts/checks.mk
 
 # Full sign-off from a clean checkout
 SIGNOFF_OUT ?= build/signoff/full
+# The release bars: an item still open in signoff/pending fails the run
+SIGNOFF_FLAGS ?= --record --release
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/havre_esp.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/havre_esp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check || status=1; \
