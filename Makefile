@@ -55,7 +55,8 @@ define run_stage
 	@mkdir -p $(LOGS) $(FLOW_REPORTS)
 	@echo "make: running $(1)"
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(2) STAGE_OUTPUT=$(3).new openroad -no_init $(4) -threads $(THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(notdir $(basename $(3))).log
-	@if cmp -s $(3).new $(3); then rm $(3).new; touch $(3); echo "make: $(3) unchanged"; else mv $(3).new $(3); fi
+	@if cmp -s $(3).new $(3); then rm $(3).new; echo "make: $(3) unchanged"; else mv $(3).new $(3); fi
+	@touch $(3)
 endef
 
 # Synthesis in ORFS, from a clean start whenever its inputs change
@@ -190,11 +191,17 @@ include scripts/checks.mk
 
 # Full sign-off from a clean checkout
 SIGNOFF_OUT ?= build/signoff/full
-# The release bars: an item still open in signoff/pending fails the run
-SIGNOFF_FLAGS ?= --record --release
+# signoff refuses --release together with --record ("CI and releases compare figures with the record; write it
+# in a run of your own"), so the release bars need a second run: make signoff-checks SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
+	$(MAKE) signoff-checks
+
+# The steps of make signoff after the final database: the sign-off run, the own checks, the views and their check
+.PHONY: signoff-checks
+signoff-checks:
 	@status=0; \
 	signoff run signoff/havre_esp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \

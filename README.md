@@ -136,7 +136,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make unit-picture`, `make congestion-picture` | the placed cells by unit and the global routing congestion map, as in doc/images |
 | `make calibrate-rc CALIBRATE_RUN=NAME` | fits the flow's wire estimate (flow/settings/rc.tcl) to a routed run's DEF and its sign-off SPEF (run r14) |
 | `make own-checks` | the project's own checks: scan shift simulation, four-state run, clock report, TopMetal2 spacing, utilization |
-| `make signoff` | every stage from a clean checkout to GDS, then the full sign-off with the release bars (`--release`: an item open in signoff/pending fails; recorded in runs/signoff.csv), the own checks, the hand-off views and their read-in check |
+| `make signoff` | every stage from a clean checkout to GDS, then `make signoff-checks`: the full sign-off (recorded in runs/signoff.csv), the own checks, the hand-off views and their read-in check |
+| `make signoff-checks SIGNOFF_FLAGS=--release` | the same steps on the built database with the release bars (an item open in signoff/pending fails), in a run of its own, since signoff refuses `--release` with `--record` |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
 `make signoff` has not yet run from end to end in one command. Run r15
