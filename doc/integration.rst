@@ -8,8 +8,9 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-run ``r15``, written and read in as described in the hand-off record under
-``runs/``. Run ``r15`` is not signed off. Its open items stand in
+release 1.0 (run ``r16``, commit db5d927), written and read in as
+described in the hand-off record under ``runs/``. The database is byte
+for byte that of run ``r15``. Release 1.0 is not signed off. Its open items stand in
 ``signoff/pending``, and the ones that reach the chip are given below.
 
 Outline
@@ -31,7 +32,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r15`` (the same as in ``r12``).
+are pin centres along the edge, as built in ``r16`` (the same as in ``r12`` and ``r15``).
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -135,7 +136,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_fft/stage[1].rotation.u_twiddle/imag_part[0][28]$_DFF_P_/CLK`` in ``r15``. The
+which is ``u_fft/stage[1].rotation.u_twiddle/imag_part[0][28]$_DFF_P_/CLK`` in ``r16``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -151,10 +152,10 @@ arc.
 
 The models carry the block's 5% on-chip variation derate in their setup,
 hold and latest clock-to-output figures, which agree with flat timing of
-the routed netlist and its SPEF within 7 ps at both corners. Set the
+the routed netlist and its SPEF within 1.2 ps at both corners (run r16). Set the
 derate to 1.0 on the ``havre_esp`` cells of the models at the chip, so
 that it is not counted twice. The earliest clock-to-output is written
-from the latest path, so it is 114 to 330 ps later than flat timing gives (run r15).
+from the latest path, so it is 114 to 330 ps later than flat timing gives (run r16).
 Time hold at the ``m_axis`` and ``s_axis_tready`` neighbours flat with the
 netlist and SPEF, or keep that margin. The full comparison is in the
 hand-off record.
@@ -211,7 +212,7 @@ The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
 The clock pin has 18.4 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r15``, one corner per session.
+clock pin on the extracted parasitics of ``r16``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
@@ -223,7 +224,7 @@ fast   0.780 to 1.157                0.913                 0.754 to 0.913
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r15`` (0.797 ns at slow) is over the block's
+Note that the spread of ``r16`` (0.797 ns at slow) is over the block's
 own skew limit of 0.30 ns. The registers at the stream ports lie within
 0.255 ns of the mean at slow, inside sign-off's 0.5 ns port skew limit,
 but the chip should allow for that much at the block's edge.
@@ -259,7 +260,7 @@ strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
 The block used 0.055% (0.66 mV) of static drop on VSS and 0.050% on VDD at
-sign-off of ``r15``, with every TopMetal1 strap taken as a source, at the
+sign-off of ``r16``, with every TopMetal1 strap taken as a source, at the
 workload's activity (83.8 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.89%, down to the straps.
@@ -297,7 +298,7 @@ What was not checked
   been run.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- Run ``r15`` misses setup by 1.00 ns inside the block (62 endpoints, in
+- Release 1.0 (run ``r16``) misses setup by 1.00 ns inside the block (62 endpoints, in
   the stage 5 twiddle above all), has six pins over the capacitance limit
   and one register clock pin at 161 ps of clock slew (``signoff/pending``).
   The views are written from it so that you can start integration, and

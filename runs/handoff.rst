@@ -255,3 +255,15 @@ fast   m_axis_tdata, tvalid, tlast  early  1.193     1.080     145.2     m_axis_
 The earliest clock-to-output of the models is still 114 to 330 ps later
 than flat timing gives, as on r12, so a chip that times hold at the
 block's outputs from the models reads that much too much margin there.
+
+Views of r16 (release 1.0)
+--------------------------
+
+``make signoff-checks`` ran ``make handoff handoff-check`` on the final
+database of release 1.0 (run r16), which is byte for byte r15's. Every
+one of the 14 checks passed, with the same figures as r15's above: 124
+LEF pins, the pin order of both neighbour tables, one top cell of the
+LEF's size with no TopMetal2 shape, 70,121 linked instances with every
+loaded net annotated in each corner and mode, and the models within
+1.2 ps of flat timing on every judged figure. The model-minus-flat table
+equals the r15 table above line for line.

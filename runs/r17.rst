@@ -2,8 +2,8 @@ Run r17: the stage 5 twiddle kept on one side of the island row
 ================================================================
 
 This run tries the placement of the stage 5 twiddle on its own. It
-starts from run r15's scan database (``4_scan.odb``, the same RTL and
-netlist as the release run r16) and runs the placement, clock tree and
+starts from run r15's scan database (``4_scan.odb``, byte for byte the
+release run r16's) and runs the placement, clock tree and
 global routing stages of commit 5a94672 with two changes, on 3 threads
 beside the release run. It was judged at global routing; it has not been
 routed in detail or signed off.
@@ -115,5 +115,5 @@ different class of path (the output ready port into the readout). In
 r15 the twiddle's paths lost 0.6 ns between global routing and
 extraction through detours round the island; whether r17 keeps that
 0.6 ns is known only after detailed routing and extraction, which did
-not run. Both changes are on main after release 1.0 (commit 5a94672)
-and are not in it.
+not run. Both changes were first committed as 6108a01, taken out again
+for release 1.0 (commit db5d927), and put back on main after it.

@@ -24,5 +24,6 @@ r12e,2026-12-26,4011eda (ECO scripts) on the r12 database,ECO stage (repair on o
 r14,2026-12-26,9d26e26 (clean checkout),global routing after repair (stopped in the antenna check: one scan_en net of 6720 loads),-3.46,-125.05,-0.44,0,not reached,2823961
 r14x,2026-12-26,9d26e26 with trial settings,first global route on r14's placement: layer adjustments and clock tree buffer distance (six tries; see r14),-2.98,-238.66,not read,0,not run,2823961
 r15,2026-12-26,0bdda9a (clean checkout; make signoff),sign-off of the detailed routing database through make final (DRC apart; the make signoff run was in its ECO stage),-1.003,-16.85,0.070,0,0,2823961
+r16,2026-12-26,db5d927 (release 1.0; make signoff from a clean checkout of 5a94672; sign-off steps at db5d927),sign-off of the routed layout (SIGNOFF OPEN: slack; clocks; electrical),-1.003,-16.85,0.070,0,0,2823961
 r17a,2026-12-26,5a94672 with the stage 5 twiddle gathered (r15 scan database),global routing after repair (stage 5 twiddle south of the island row),-0.67,-2.45,0.10,0,not run,2823961
 r17b,2026-12-26,5a94672 with r17a and a 30% capacitance margin at global routing,global routing after repair,-0.67,-2.61,0.10,0,not run,2823961

@@ -9,25 +9,29 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Placed cells by unit, run r15](doc/images/havre_esp_units.png)
+![Placed cells by unit, run r16](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of run r15 with its cells coloured by
-unit, drawn from the final DEF by `scripts/unit_picture.py`
-(`make unit-picture`): the two FFT delay lines and the slice table in a
-row along the north edge, the reference table in the south-west corner,
-and the four accumulator banks back to back in two islands east of the
-centre, each bank's datapath on its own pin edge. The FFT (teal) fills
-most of the core; the readout packer sits at the output stream pins and
-the mixer under the first delay line. The global routing congestion map
-of the same run is in the run record r15.
+The picture shows the routed block of release 1.0 (run r16) with its
+cells coloured by unit, drawn from the final DEF by
+`scripts/unit_picture.py` (`make unit-picture`): the two FFT delay lines
+and the slice table in a row along the north edge, the reference table
+in the south-west corner, and the four accumulator banks back to back in
+two islands east of the centre, each bank's datapath on its own pin
+edge. The FFT (teal) fills most of the core; the readout packer sits at
+the output stream pins and the mixer under the first delay line. The
+picture was drawn from run r15's final database, which run r16 rebuilt
+byte for byte. The global routing congestion map is in the run record
+r15.
 
-The block is **not signed off**. Run r15, built from a clean checkout of
-commit 0bdda9a, is routed with no router violation and passes 25
-sign-off checks, hold, DRC and LVS among them. Setup at the slow corner
-misses by 1.00 ns at 62 endpoints, six pins are over the capacitance
-limit and one register clock pin is over the clock slew limit. The open
-items are listed below the table, and each failure stands in
-`signoff/pending`.
+The block is **not signed off**. Release 1.0 is commit db5d927, built by
+run r16 with `make signoff` from a clean checkout (its steps after the
+final database as `make signoff-checks`; section Release 1.0): routed
+with no router
+violation, it passes 26 of the 29 sign-off checks, DRC, LVS and hold
+among them. Setup at the slow corner misses by 1.00 ns at 62 endpoints,
+six pins are over the capacitance limit and one register clock pin is
+over the clock slew limit. The open items are listed below the table and
+in the section Release 1.0, and each failure stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,50 +41,55 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -1.00 ns, 62 endpoints, TNS -16.85 ns (47 in the stage 5 twiddle) | r15 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.070 ns at fast | r15 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.34 ns ahead of the mean register arrival at slow at the clock tree stage; 0.023 to 0.372 ns on the extracted layout (bank 2's pins at 0.023 ns) | r15 clock report |
-| input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r15 sign-off |
-| output stream | 3.6 ns outside the block | met; port registers within 0.255 ns of the mean clock arrival at slow (limit 0.5) | r15 sign-off |
-| modes | functional, and scan shift at 25 MHz | both timed; shift mode misses only the clock slew pin and the capacitance pins below | r15 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r15 own checks |
-| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r15 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r15 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) on VSS, 0.050% on VDD, at the workload's 83.8 mW | r15 sign-off |
-| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r15 sign-off (bench) |
-| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r15 sign-off (bench) |
-| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r15 sign-off (bench, gatesim) |
-| RTL against layout | final netlist matches the RTL | proved but for 15 of 22,528 points, which pass 20,000 random cycles | r15 sign-off (rtl) |
-| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r15 sign-off |
-| size | about 34,000 cells | 70,113 placed cells with FFT_POINTS = 128 | r15 sign-off |
-| electrical | Liberty limits | slew and fanout met; 6 pins over the capacitance limit at slow (worst 338 fF against 300) | r15 sign-off |
-| clock slew | 150 ps at register clock pins, typical corner | one pin at 161 ps | r15 sign-off |
-| antennas | kit rule | no net over the ratio | r15 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 71 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r15 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.2 ps on every judged figure | r15 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached | r15 |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -1.00 ns, 62 endpoints, TNS -16.85 ns (47 in the stage 5 twiddle) | r16 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.070 ns at fast | r16 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.34 ns ahead of the mean register arrival at slow at the clock tree stage; 0.023 to 0.372 ns on the extracted layout (bank 2's pins at 0.023 ns) | r16 clock report |
+| input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r16 sign-off |
+| output stream | 3.6 ns outside the block | met; port registers within 0.255 ns of the mean clock arrival at slow (limit 0.5) | r16 sign-off |
+| modes | functional, and scan shift at 25 MHz | both timed; shift mode misses only the clock slew pin and the capacitance pins below | r16 sign-off |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r16 own checks |
+| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r16 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r16 |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) on VSS, 0.050% on VDD, at the workload's 83.8 mW | r16 sign-off |
+| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r16 sign-off (bench) |
+| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r16 sign-off (bench) |
+| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r16 sign-off (bench, gatesim) |
+| RTL against layout | final netlist matches the RTL | proved but for 15 of 22,528 points, which pass 20,000 random cycles | r16 sign-off (rtl) |
+| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r16 sign-off |
+| size | about 34,000 cells | 70,113 placed cells with FFT_POINTS = 128 | r16 sign-off |
+| electrical | Liberty limits | slew and fanout met; 6 pins over the capacitance limit at slow (worst 338 fF against 300) | r16 sign-off |
+| clock slew | 150 ps at register clock pins, typical corner | one pin at 161 ps | r16 sign-off |
+| antennas | kit rule | no net over the ratio | r16 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 71 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r16 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.2 ps on every judged figure | r16 |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF FAIL on slack, electrical and clocks | r16 |
 
 ## Open items
 
+Each item is a figure of release 1.0 (run r16) unless it names another
+run.
+
 - Setup misses by up to 1.00 ns at slow, at 62 endpoints. 47 are in the
   stage 5 twiddle, which placement splits across the east island: its
-  real multiplier stands north of the island and half of its product
-  registers south of it. The others are six register-read answers into
-  the parser's answer register, six in the bank 1 and bank 3 datapaths
-  and three in the stage 1 twiddle.
+  real multiplier stands north of the island and the rest of the unit
+  south of it. The others are six register-read answers into the
+  parser's answer register, six in the bank 1 and bank 3 datapaths and
+  three in the stage 1 twiddle.
 - Six pins are over the capacitance limit at slow (worst 338 fF against
-  300), all on buffers of the accumulator's shared answer nets.
+  300), on buffers of the accumulator's shared answer nets and on nets
+  that cross the island row.
 - One register clock pin of the stage 5 twiddle reaches 161 ps of clock
   slew at the typical corner (limit 150 ps). The clock report finds the
   register arrivals spread over 0.797 ns at slow (own budget 0.30 ns), an
   insertion delay of 2.58 ns (2.0 ns), and bank 2's SRAM clock only
   0.023 ns ahead of the register mean.
-- The ECO stage is in the chain. Its antenna rounds now run clean in a
-  session of their own, but its incremental global route sends changed
-  nets round the congested twiddle area: setup went from -4.16 to
-  -8.50 ns on r12's database and from -1.00 to -3.46 ns on r15's, so the
-  stage rejected its own changes both times and passed the database on.
-  It has not yet improved a layout.
+- The ECO stage is in the chain and has not yet improved a layout. On
+  r16's database it rejected its own changes (setup -1.00 to -3.46 ns),
+  as on r12's (-4.16 to -8.50 ns). The nets that grew are the changed
+  nets of the stage 5 twiddle's real multiplier, which stands split
+  across the island row, routed round it again. Besides its 412 changed
+  nets the stage drops and routes again every net with an off-grid pin
+  access: 1,418 SRAM nets and 122 port nets on r15's database.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A configuration read that follows at once the write that ends the
@@ -90,8 +99,52 @@ fast corner for hold, with 5% derates and the specified uncertainty.
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
   input within the specification reaches them (record "Bench, coverage and mutants").
-- Release 1.0 is not made: `make signoff` has not run from end to end in
-  one command (see Use).
+- Run r17 keeps the stage 5 twiddle on one side of the island row at
+  placement and raises the capacitance margin at global routing. At
+  global routing after repair it reads -0.67 ns (r16: -0.41 ns) with a
+  smaller total negative slack; it has not been routed in detail. It is
+  on main after release 1.0 and not in it.
+
+## Release 1.0
+
+- Commit: db5d927. Its RTL is the frozen RTL of commit 6ee200e.
+- Run: r16 (record runs/r16.rst). `make signoff` ran from a clean clone
+  of 5a94672, with build/ a link to an empty folder under /var/cache, and
+  rebuilt every stage from synthesis to GDS, the ECO stage included, in
+  2 hours 33 minutes on 12 threads. Its sign-off step stopped at once,
+  because that commit gave signoff `--release` beside `--record`, which
+  it refuses. Commit db5d927 fixes the recipe and changes nothing that a
+  stage reads; with it checked out in the same clone, `make
+  signoff-checks` ran the rest of `make signoff` on the built databases:
+  the sign-off run with `--record` (written to runs/signoff.csv), the
+  own checks, the views and their read-in check.
+- Verdict: SIGNOFF OPEN, not signed off. 26 checks pass (DRC with no
+  marker, LVS, hold, rtl, equiv, gatesim, IR drop, power, bench,
+  coverage and mutants among them); slack, clocks and electrical are open
+  on the rows of `signoff/pending`. The own checks pass scan shift,
+  four-state and TopMetal2, and fail the clock report and utilization.
+- Views: `make handoff` writes them under build/havre_esp/views from the
+  final database: GDS, LEF abstract, routed netlist, SPEF at slow and
+  fast, a Liberty model at slow and at fast (each in a session with only
+  its corner loaded, from an SDC without driving cells), one SDC for each
+  mode (func, shift), written by the tool, and the pin table.
+  `make handoff-check` reads each of them in fresh sessions as the chip
+  would. All 14 of its checks pass, and the Liberty models agree with
+  flat timing of the routed netlist and its SPEF within 1.2 ps on every
+  judged figure (table in the hand-off record, section "Views of r15",
+  which r16 repeats line for line).
+- Exit-criteria runs: the workload run sends one 128-sample echo every
+  136 cycles with no stall (sign-off's bench); the hazard run, with
+  same-sum updates one, two and three cycles apart, matches the model
+  bit-exact on the RTL (bench) and on the routed netlist (gatesim).
+- Open, each with its figure: setup -1.00 ns at slow (62 endpoints, TNS
+  -16.85 ns); 6 pins over the capacitance limit (338 fF against 300);
+  register clock slew 161 ps at one pin (150 ps); the clock report's
+  skew 0.797 ns at slow (0.30 ns), insertion 2.583 ns (2.0 ns) and bank
+  2's SRAM lead 0.023 ns (from 0.10 ns); starting utilization 53.38%
+  (52% within one point); review row L2 with no bench case; the ECO stage
+  rejects its own changes. The release bars (`--release`) were not
+  applied: with these items open the run would fail them.
 
 ## RTL freeze
 
@@ -140,17 +193,13 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff-checks SIGNOFF_FLAGS=--release` | the same steps on the built database with the release bars (an item open in signoff/pending fails), in a run of its own, since signoff refuses `--release` with `--record` |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
-`make signoff` has not yet run from end to end in one command. Run r15
-started it from a clean checkout of commit 0bdda9a, with build/ a link
-under /var/cache, on this 15-core machine with 12 threads: synthesis to
-placement took 15 minutes, the clock tree 3, global routing with its
-repairs 8, detailed routing with two antenna rounds 119, and the ECO
-stage took 50 minutes and rejected its own changes. The run was then
-stopped in its sign-off step, before its DRC had finished. Its sign-off figures
-come from the same routed database taken through `make final` apart
-(the final database is byte for byte the one that the chain wrote):
-sign-off without DRC took about 20 minutes, and DRC 71 minutes beside
-it. The figures in the table come from run r15.
+For release 1.0 (run r16), `make signoff` rebuilt every stage from a
+clean checkout: synthesis to placement took 12 minutes, the clock tree
+3, global routing with its repairs 8, detailed routing with two antenna
+rounds 97, the ECO stage 32 and the final views 1, on 12 threads. Its
+later steps ran as `make signoff-checks` (section Release 1.0): the
+sign-off run took 74 minutes with DRC ending last, and the own checks,
+views and read-in check 11 more.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
