@@ -20,3 +20,67 @@ proc join_fences {pin_edge} {
   }
   return $joined
 }
+
+# Side of the bank island row (south or north) that most of a unit's data-flow neighbours stand on: the cells
+# outside the unit that share a signal net of at most max_pins pins with one of its cells, each counted once.
+# Larger nets (clock, reset, enables) reach across the die and say nothing of the data flow.
+proc neighbour_side {block prefix south_edge north_edge {max_pins 33}} {
+  set south 0
+  set north 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $max_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {[string first $prefix $name] == 0 || [dict exists $seen $name] || [[$neighbour getMaster] isBlock]} {
+          continue
+        }
+        dict set seen $name 1
+        set y [lindex [$neighbour getLocation] 1]
+        if {$y < $south_edge} {
+          incr south
+        } elseif {$y >= $north_edge} {
+          incr north
+        }
+      }
+    }
+  }
+  return [list $south $north]
+}
+
+# Bring a unit's cells that global placement put on the far side of the island row to its neighbours' side, each
+# mirrored about the row so that the group keeps its shape; a second global placement from there spreads them
+proc gather_unit {block prefix south_edge north_edge core_box} {
+  lassign [neighbour_side $block $prefix $south_edge $north_edge] south north
+  set side [expr {$south >= $north ? "south" : "north"}]
+  set moved 0
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    incr total
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {$side eq "south" && $y >= $north_edge} {
+      set new_y [expr {max([$core_box yMin], $south_edge - ($y - $north_edge) - $height)}]
+    } elseif {$side eq "north" && $y + $height <= $south_edge} {
+      set new_y [expr {min([$core_box yMax] - $height, $north_edge + ($south_edge - $y - $height))}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $new_y
+    incr moved
+  }
+  puts [format "place: %s has %d neighbour cells south of the island row and %d north; %d of its %d cells moved %s" \
+    $prefix $south $north $moved $total $side]
+  return $moved
+}

@@ -44,7 +44,7 @@ report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/gro
 write_db [file dirname $::env(STAGE_OUTPUT)]/7_0_global.odb
 
 # Repair with global routing parasitics, then route what moved and what repair added
-repair_design_all -slew_margin 10 -cap_margin 10
+repair_design_all -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 check_fanout $max_signal_fanout
 global_route -start_incremental
 puts "route: [join_fences [expr {round($halo_pin_edge * $dbu)}]] new cells joined the fence they stand in"

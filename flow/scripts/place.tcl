@@ -20,6 +20,31 @@ foreach inst [$block getInsts] {
 # Place globally
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# Global placement spreads a unit that its start left over the island row to both sides of it (run r15: the stage 5
+# twiddle's real multiplier north, the rest south). Bring each listed unit to the side of its neighbours, and place
+# again from there. The incremental mode does nothing once every cell is placed (GPL-0156).
+if {[llength $gathered_units]} {
+  set macros [find_macros $block $macro_roles]
+  set south_edge {}
+  set north_edge {}
+  foreach role [dict keys $macros] {
+    if {[string match bank* $role]} {
+      set box [[dict get $macros $role] getBBox]
+      lappend south_edge [$box yMin]
+      lappend north_edge [$box yMax]
+    }
+  }
+  set south_edge [tcl::mathfunc::min {*}$south_edge]
+  set north_edge [tcl::mathfunc::max {*}$north_edge]
+  set moved 0
+  foreach prefix $gathered_units {
+    incr moved [gather_unit $block $prefix $south_edge $north_edge [$block getCoreArea]]
+  }
+  if {$moved} {
+    global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+  }
+}
+
 # Stitch the scan chains by location
 set flops {}
 foreach inst [$block getInsts] {

@@ -12,6 +12,12 @@ set bank_fences {
 }
 set fence_depth 100.0
 
+# Units that global placement may spread over both sides of the island row, each an instance name prefix; each is
+# brought to the side where most of the cells it shares nets with stand
+set gathered_units {
+  {u_fft/stage\[5\].rotation.u_twiddle/}
+}
+
 # Path classes for the placement report, each a title and the arguments that select its paths
 set path_classes {
   "all paths" {list}

@@ -11,6 +11,12 @@ set track_pitch_y 0.42
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 40
 
+# Repair margins at global routing (%). Five of run r15's six pins over the capacitance limit read 0.21 to 0.27 pF
+# when its global routing database was routed again, and 0.30 to 0.34 pF extracted, up to 1.44 times the estimate;
+# with 30% the estimate stops at 0.21 pF (run r17)
+set groute_slew_margin 10
+set groute_cap_margin 30
+
 # Stop at global routing on any overflow
 set overflow_allowed 0
 
