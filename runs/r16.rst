@@ -3,8 +3,9 @@ Run r16: release 1.0, make signoff from a clean checkout
 
 This run is the release run of Havre-ESP 1.0. ``make signoff`` started
 from a clean clone of commit 5a94672, with build/ a link to an empty
-folder under /var/cache, 12 threads, on this 15-core machine with only
-global-routing trials of run r17 (3 threads) beside it. The RTL is the
+folder under /var/cache, 12 threads, on this 15-core machine with the
+placement and global-routing trials of run r17 (3 threads) and one CI
+run at low priority beside it. The RTL is the
 frozen RTL of commit 6ee200e, and the flow is that of run r15 (commit
 0bdda9a): the commits between them change documents, the ECO stage's
 reports and the ``make signoff`` recipe, and nothing that a stage reads.
@@ -59,8 +60,8 @@ Sign-off
 --------
 
 ``signoff run signoff/havre_esp.toml --record`` on the final database
-took 74 minutes (18:45 to 19:59); DRC started 11 minutes in, beside the
-other checks, and ended last. Its summary, with the pending rows' text left out:
+took 74 minutes (18:45 to 19:59); DRC took 73 of them (4,378 s),
+beside the other checks, and ended last. Its summary, with the pending rows' text left out:
 
 .. code-block:: text
 

@@ -26,8 +26,7 @@ r15.
 The block is **not signed off**. Release 1.0 is commit db5d927, built by
 run r16 with `make signoff` from a clean checkout (its steps after the
 final database as `make signoff-checks`; section Release 1.0): routed
-with no router
-violation, it passes 26 of the 29 sign-off checks, DRC, LVS and hold
+with no router violation, it passes 26 of the 29 sign-off checks, DRC, LVS and hold
 among them. Setup at the slow corner misses by 1.00 ns at 62 endpoints,
 six pins are over the capacitance limit and one register clock pin is
 over the clock slew limit. The open items are listed below the table and
@@ -60,9 +59,9 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | electrical | Liberty limits | slew and fanout met; 6 pins over the capacitance limit at slow (worst 338 fF against 300) | r16 sign-off |
 | clock slew | 150 ps at register clock pins, typical corner | one pin at 161 ps | r16 sign-off |
 | antennas | kit rule | no net over the ratio | r16 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 71 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r16 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 73 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r16 sign-off |
 | hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.2 ps on every judged figure | r16 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF FAIL on slack, electrical and clocks | r16 |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN, with slack, electrical and clocks open | r16 |
 
 ## Open items
 
