@@ -90,24 +90,24 @@ later.
 Front end to back end
 ~~~~~~~~~~~~~~~~~~~~~
 
-================ ===== ============== ===============================================
-Signal           Width From, to       Meaning
-================ ===== ============== ===============================================
-mix_valid        1     mixer, FFT     mixed sample strobe
-mix_re, mix_im   16    mixer, FFT     mixed sample
-hdr_valid        1     parser, slicer echo header decoded, two cycles after its last beat
-hdr_beam         1     parser, slicer beam
-hdr_cell         5     parser, slicer azimuth[15:11]
-hdr_step         6     parser, slicer azimuth[15:10], slice table entry
-hdr_discard      1     parser, slicer discard flag
-end_valid        1     parser, slicer the echo's sample count is known (at its last
-                                      beat, or at its Nth sample without tlast)
-end_error        1     parser, slicer the echo has other than N samples
-memtest_active   1     parser, units  memory test granted
-clear_start      1     parser, accum  start the clear at the end of the memory test
-clearing         1     accum, parser  clear running; resets to 1
-pipe_idle        1     back, parser   no pulse in flight and the readout idle
-overrun          1     accum, parser  one echo dropped as an overrun
+================ ===== =============== ===============================================
+Signal           Width From, to        Meaning
+================ ===== =============== ===============================================
+mix_valid        1     mixer, FFT      mixed sample strobe
+mix_re, mix_im   16    mixer, FFT      mixed sample
+hdr_valid        1     parser, slicer  echo header decoded, two cycles after its last beat
+hdr_beam         1     parser, slicer  beam
+hdr_cell         5     parser, slicer  azimuth[15:11]
+hdr_step         6     parser, slicer  azimuth[15:10], slice table entry
+hdr_discard      1     parser, slicer  discard flag
+end_valid        1     parser, slicer  the echo's sample count is known (at its last
+                                       beat, or at its Nth sample without tlast)
+end_error        1     parser, slicer  the echo has other than N samples
+memtest_active   1     parser, units   memory test granted
+clear_start      1     parser, accum   start the clear at the end of the memory test
+clearing         1     accum, parser   clear running; resets to 1
+pipe_idle        1     back, parser    no pulse in flight and the readout idle
+overrun          1     accum, parser   one echo dropped as an overrun
 rep_reserve      1     parser, readout a read has taken a reply place
 rep_push         1     parser, readout reply data ready, five cycles after the access
 rep_refused      1     parser, readout the read was refused
@@ -117,7 +117,7 @@ rep_data         64    parser, readout read data
 rep_full         1     readout, parser all 4 reply places taken or reserved
 rep_release      1     readout, parser a reply's last beat was accepted
 readout_busy     1     readout, parser readout queue, packer or output not empty
-================ ===== ============== ===============================================
+================ ===== =============== ===============================================
 
 FFT output
 ~~~~~~~~~~

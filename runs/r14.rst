@@ -27,7 +27,7 @@ Metal2     0.440 (2.535)      0.131 (0.169)      838
 Metal3     0.441 (1.543)      0.163 (0.183)      1,500
 Metal4     0.437 (0.631)      0.168 (0.166)      791
 Metal5     0.440 (0.684)      0.186 (0.086)      1,264
-Via1 to 4  20.1 ohm a cut (2.0)
+Via1 to 4  20.1 ohm/cut (2.0)
 ========== ================== ================== ===========
 
 The median error of the fitted capacitance is 12% of a net. The
@@ -110,14 +110,14 @@ adjustments 0.4/0.2/0.1/0.1              -3.25        -220.4    4.94         0
 as above, without clock wire repeaters   -4.13        -326.9    4.99         0
 placement density 0.70 (r14: 0.60),      not read                6.13         96
 tree every 300 um
-placement density 0.80                   stopped in global routing after 17 minutes
+placement density 0.80                   stopped      -         -            -
 ======================================== ============ ========= ============ =============
 
 The critical-nets option changed nothing. Less capacity taken from
 Metal2 and Metal3 removed most of the detours; 0.5 and 0.3 were taken
 rather than 0.4 and 0.2, since detailed routing's pin access on Metal2
 and Metal3 gets the capacity that global routing no longer keeps free.
-A denser placement overflowed. The tree with a buffer every 300 um has 7
+A denser placement overflowed, and the run at 0.80 was stopped in global routing after 17 minutes. The tree with a buffer every 300 um has 7
 to 8 buffers from the root to a register in place of 13 to 14, and its
 register arrivals at the clock tree stage read 1.85 to 2.41 ns in place
 of 2.40 to 3.03 ns. Without clock wire repeaters the arrival range was
