@@ -108,6 +108,26 @@ function-checks:
 early-checks: $(FLOW_BUILD)/5_place.odb
 	signoff run signoff/havre_esp.toml --early $(FLOW_BUILD)/5_place.odb --out $(CI_BUILD)/early
 
+# Review cases that the RTL still fails, outside CI and the sign-off bench
+REVIEW_RUNS ?= memtest_end
+REVIEW_WORK ?= build/review
+REVIEW_JOBS ?= 2
+REVIEW_BENCH := $(REVIEW_WORK)/obj/havre_esp_tb
+REVIEW_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+REVIEW_SOURCES := tb/havre_esp_tb.sv $(VERILOG_FILES) tests/review/clock_gate_model.sv $(REVIEW_MODELS)
+
+.PHONY: review-cases
+review-cases: $(REVIEW_BENCH)
+	scripts/review_cases --bench $(REVIEW_BENCH) --work $(REVIEW_WORK) $(REVIEW_RUNS)
+
+$(REVIEW_BENCH): $(REVIEW_SOURCES)
+	@mkdir -p $(REVIEW_WORK)
+	@echo "review-cases: building the bench with Verilator (log $(REVIEW_WORK)/build.log)"
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --top-module havre_esp_tb \
+	  --build-jobs $(REVIEW_JOBS) --Mdir $(REVIEW_WORK)/obj -o havre_esp_tb $(REVIEW_SOURCES) > $(REVIEW_WORK)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW_WORK)/build.log; exit 1; }
+
 # Clock tree, routing and the final views
 .PHONY: cts groute route eco final gds signoff
 HANDOFF ?= build/havre_esp

@@ -29,7 +29,7 @@ R4      The memory test is entered with an echo  serious  The request waits unti
                                                           the clear ends; words left in the FFT
                                                           belong to no accumulated pulse.
 R5      The formatter stalls for 2,000 cycles    serious  A reply queue of 4 places; a read that       run ``backpressure``: a long
-        while reads keep arriving; read Q+1                finds it full is dropped and counted in      stall with more reads than
+        while reads keep arriving; read Q+1               finds it full is dropped and counted in      stall with more reads than
         vanishes without trace.                           ``REPLY_DROPS``.                             places
 R6      A header-only packet or an overrun pulse serious  A header without samples is dropped and      run ``errors``: header-only
         carries the previous cell's close and is          leaves the open cells alone; a pulse whose   echo and an overrun
@@ -37,10 +37,12 @@ R6      A header-only packet or an overrun pulse serious  A header without sampl
                                                           close.
 R7      A reset of this block alone at sample    serious  After a reset the first packet is dropped    run ``reset``: resets in
         100 leaves the receiver sending sample            up to its ``tlast``; the receiver opens      mid-packet, then a read in
-        101, which the parser takes for a header.         with a one-beat no-operation packet.         the first cycle after the clear
+        101, which the parser takes for a                 with a one-beat no-operation packet.         the first cycle after the clear
+        header.
 R8      Counted to the multiplier input, three   serious  Counted to the mixer's output register       assertion in ``esp_mixer`` on
         transport registers put the first mixed           (cycle 10), leaving two transport            every pulse, in every run
-        sample in cycle 13, past the limit of 12.         registers at most.
+        sample in cycle 13, past the limit of             registers at most.
+        12.
 R9      With N = 256 every 8-bit boundary is at  minor    The boundary value 255 stands for N.         run ``hazard``: a slice ends
         most 255, so bin 255 is always dropped.                                                        at the top of the spectrum
 R10     The SRAM address hold of 0.87 to 0.94 ns minor    About one delay cell on each used SRAM       sign-off of run ``r12``: hold
@@ -137,12 +139,13 @@ L1      Reply register: reads back to back, a    none     None needed.          
         register, a refused read and a reset in
         mid-reply all keep the stated order and
         values.
-L2      A CONTROL write that ends the memory     minor    Open. The read must be refused when the      not yet covered; no bench case
-        test, followed at once by a one-beat              write in flight clears the test. The fault   sends this sequence
-        read of an FFT or bank word, is decoded           is older than the reply register.
-        before ``memtest_active`` falls and
-        leaves with the refused flag clear and
-        zero data; the parser assertion fires.
+L2      A CONTROL write that ends the memory     minor    Open. The read must be refused when the      run ``memtest_end``, which
+        test, followed at once by a one-beat              write in flight clears the test. The fault   ``make review-cases`` runs
+        read of an FFT or bank word, is decoded           is older than the reply register.            outside the sign-off bench.
+        before ``memtest_active`` falls and                                                            It fails on the present RTL
+        leaves with the refused flag clear and                                                         (the parser assertion fires
+        zero data; the parser assertion fires.                                                         and the first read is not
+                                                                                                       refused).
 L3      Three replies queued behind a readout    minor    The interface document now gives the bound   bench reply bounds from the
         packet under backpressure leave the last          as the model applies it, counted from the    model, every run
         one 2 cycles after the document's bound,          later of the read + 11 and the previous

@@ -243,8 +243,6 @@ class Segment:
             if self.grant_window and cycle + SAMPLE_SPAN >= self.grant_window[0]:
                 self.ambiguous(cycle, f"depends on the memory-test grant, which falls in {self.grant_window}")
             self.grant_dependent.append(cycle)
-        elif self.memtest == "clearing" and cycle <= self.exit_cycle + SAMPLE_SPAN:
-            self.ambiguous(cycle, "memory-test access right after MEMTEST was cleared")
 
     def try_grant(self):
         if self.memtest != "wait" or self.grant_window or self.idle_since is None:
@@ -278,6 +276,7 @@ class Segment:
                 change[1] = last
 
     def memtest_access(self, cycle):
+        # The ending write takes effect before the next packet is decoded, so an access in the next cycle is refused
         self.note_grant_dependent(cycle)
         return self.memtest == "active"
 

@@ -28,6 +28,10 @@ PERIOD = POINTS + 8
 PHASE_MASK = (1 << 24) - 1
 RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush", "queue"]
 
+# Review cases stay out of the sign-off bench while the RTL fails them (make review-cases runs them)
+REVIEW_RUNS = ["memtest_end"]
+CASES = RUNS + REVIEW_RUNS
+
 
 def azimuth_of(cell, step_in_cell=0, offset=0):
     """Azimuth of a cell; step_in_cell picks the first or second slice step of the cell."""
@@ -842,6 +846,53 @@ def build_queue(builder):
     builder.end()
 
 
+def end_memtest_and_read(builder, first, second):
+    """Enter the memory test, then end it with reads of two stores in the two cycles after the write."""
+    builder.write_register(REG_CONTROL, 1)
+    builder.idle(400)
+    builder.read_register(REG_STATUS)
+    builder.idle(30)
+
+    # Check both words inside the test
+    for target, address, data in (first, second):
+        builder.write(target, address, data)
+    for target, address, _ in (first, second):
+        builder.read(target, address)
+    builder.idle(40)
+
+    # Read back to back with the ending write
+    exit_cycle = builder.write_register(REG_CONTROL, 0)[1]
+    for target, address, _ in (first, second):
+        builder.read(target, address)
+
+    # Read again during and after the clear
+    builder.idle_until(exit_cycle + 20)
+    for target, address, _ in (first, second):
+        builder.read(target, address)
+        builder.idle(15)
+    builder.read(TARGET_REFERENCE, 0x33)
+    builder.idle_until(exit_cycle + 90)
+    builder.read_register(REG_STATUS)
+    builder.idle_until(exit_cycle + 300)
+    builder.read_register(REG_STATUS)
+    builder.idle(30)
+    for target, address, _ in (first, second):
+        builder.read(target, address)
+        builder.idle(15)
+
+
+def build_memtest_end(builder):
+    opening(builder)
+    builder.write(TARGET_REFERENCE, 0x33, 0x5EC0_0D33)
+    builder.idle(20)
+
+    # End the test twice, with the FFT word and then the bank word read first
+    end_memtest_and_read(builder, (TARGET_RING_HALF, 0x21, 0x1357_9BDF), (TARGET_BANK0 + 1, 0x42, 0x2468_ACE0))
+    end_memtest_and_read(builder, (TARGET_BANK0 + 3, 0xFF, 0xFFFF_0001), (TARGET_RING_QUARTER, 0x80, 0x8000_7FFF))
+    builder.final_reads(gap=100)
+    builder.end()
+
+
 BUILDERS = {
     "workload": build_workload,
     "hazard": build_hazard,
@@ -851,12 +902,13 @@ BUILDERS = {
     "memtest": build_memtest,
     "flush": build_flush,
     "queue": build_queue,
+    "memtest_end": build_memtest_end,
 }
 
 
 def generate(name, output, seed):
     started = time.time()
-    builder = Builder(name, seed * 1000 + RUNS.index(name))
+    builder = Builder(name, seed * 1000 + CASES.index(name))
     BUILDERS[name](builder)
     result = run_case(builder.ops, POINTS, seed)
     if result.warnings:
@@ -874,7 +926,7 @@ def generate(name, output, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the Havre-ESP bench cases from the model.")
-    parser.add_argument("runs", nargs="*", default=RUNS, help="runs to generate (default: all)")
+    parser.add_argument("runs", nargs="*", default=CASES, help="runs to generate (default: all)")
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()

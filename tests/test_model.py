@@ -243,6 +243,18 @@ def test_ambiguous_reads_are_refused():
         run_case(ops)
 
 
+def test_reads_after_the_ending_write_are_refused():
+    ops = drive_packets([write_packet(0, 1, 1)], gap=400)
+    ops += drive_packets([write_packet(3, 7, 0x1234), read_packet(3, 7)], gap=30)[2:]
+    ops += drive_packets([write_packet(0, 1, 0), read_packet(3, 7), read_packet(5, 7)], gap=0)[2:]
+    ops += [Drive(True, False, False, 0)] * 60 + [End()]
+    assert run_case(ops).replies == [
+        [0x0200000300000007, 0x1234],
+        [0x0280000300000007, 0],
+        [0x0280000500000007, 0],
+    ]
+
+
 def test_chirp_rate_keeps_24_bits():
     ops = drive_packets([write_packet(0, 3, 0xFFAAAAAA), read_packet(0, 3),
                          write_packet(0, 3, 0x00555555), read_packet(0, 3)]) + [End()]

@@ -91,9 +91,11 @@ run.
   access: 1,418 SRAM nets and 122 port nets on r15's database.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
-- A configuration read that follows at once the write that ends the
-  memory test leaves with its refused flag clear (review row L2); no
-  bench case sends it yet.
+- A one-beat read of an FFT or bank word in the cycle after the write
+  that ends the memory test leaves with its refused flag clear, and the
+  parser assertion fires (review row L2). Run `memtest_end` sends this
+  sequence and fails on the RTL. `make review-cases` runs it, outside CI
+  and the sign-off bench.
 - The placed cell count is twice the planned 34,000. The three twiddle
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
@@ -190,6 +192,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make own-checks` | the project's own checks: scan shift simulation, four-state run, clock report, TopMetal2 spacing, utilization |
 | `make signoff` | every stage from a clean checkout to GDS, then `make signoff-checks`: the full sign-off (recorded in runs/signoff.csv), the own checks, the hand-off views and their read-in check |
 | `make signoff-checks SIGNOFF_FLAGS=--release` | the same steps on the built database with the release bars (an item open in signoff/pending fails), in a run of its own, since signoff refuses `--release` with `--record` |
+| `make review-cases` | builds the testbench with Verilator and runs the cases that the RTL still fails (run `memtest_end`, review row L2), after checking that each matches the model's output; it exits non-zero while one fails |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
 For release 1.0 (run r16), `make signoff` rebuilt every stage from a
