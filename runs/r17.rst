@@ -117,3 +117,7 @@ extraction through detours round the island; whether r17 keeps that
 0.6 ns is known only after detailed routing and extraction, which did
 not run. Both changes were first committed as 6108a01, taken out again
 for release 1.0 (commit db5d927), and put back on main after it.
+
+Run r18 then routed this placement in detail and signed it off
+(record r18): setup -0.43 ns against r16's -1.00, with no endpoint of
+the stage 5 twiddle failing.

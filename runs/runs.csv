@@ -27,3 +27,9 @@ r15,2026-12-26,0bdda9a (clean checkout; make signoff),sign-off of the detailed r
 r16,2026-12-26,db5d927 (release 1.0; make signoff from a clean checkout of 5a94672; sign-off steps at db5d927),sign-off of the routed layout (SIGNOFF OPEN: slack; clocks; electrical),-1.003,-16.85,0.070,0,0,2823961
 r17a,2026-12-26,5a94672 with the stage 5 twiddle gathered (r15 scan database),global routing after repair (stage 5 twiddle south of the island row),-0.67,-2.45,0.10,0,not run,2823961
 r17b,2026-12-26,5a94672 with r17a and a 30% capacitance margin at global routing,global routing after repair,-0.67,-2.61,0.10,0,not run,2823961
+r18,2026-12-26,f5ddb17 (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF FAIL: slack open; electrical and clocks pass but for their left-over pending rows),-0.425,-4.20,0.039,0,0,2823961
+r18a,2026-12-26,f5ddb17 with the ECO's repairs left out (r18 routed database),routed ECO trial: only the 1540 off-grid nets routed again (rejected),-0.426,-4.5,0.041,0,0,2823961
+r18b,2026-12-26,f5ddb17 with setup repair by sizing only (r18 routed database),routed ECO trial: fanout repair then sizing (rejected),-0.591,-5.8,0.041,0,0,2823961
+r18e,2026-12-26,f5ddb17 with setup repair by sizing only (r16 routed database),routed ECO trial on r16: fanout repair then sizing (rejected),-7.717,-130.5,0.053,0,0,2823961
+r18c,2026-12-27,f5ddb17 without the ECO's fanout repair (r18 routed database),routed ECO trial: stock setup moves (crashed in setup repair),not read,not read,not read,not run,not run,2823961
+r18d,2026-12-27,f5ddb17 without the ECO's fanout repair and with sizing only (r18 routed database),routed ECO trial: sizing only (crashed in setup repair),not read,not read,not read,not run,not run,2823961

@@ -9,28 +9,28 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Placed cells by unit, run r16](doc/images/havre_esp_units.png)
+![Placed cells by unit, run r18](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of release 1.0 (run r16) with its
+The picture shows the routed block of run r18 with its
 cells coloured by unit, drawn from the final DEF by
 `scripts/unit_picture.py` (`make unit-picture`): the two FFT delay lines
 and the slice table in a row along the north edge, the reference table
 in the south-west corner, and the four accumulator banks back to back in
 two islands east of the centre, each bank's datapath on its own pin
-edge. The FFT (teal) fills most of the core; the readout packer sits at
-the output stream pins and the mixer under the first delay line. The
-picture was drawn from run r15's final database, which run r16 rebuilt
-byte for byte. The global routing congestion map is in the run record
-r15.
+edge. The FFT (teal) fills most of the core; the readout (pink) sits
+between the islands and the output stream pins, and the mixer under the
+first delay line. The global routing congestion map of the same run is
+in doc/images/havre_esp_congestion.png, and its record is runs/r18.rst.
 
-The block is **not signed off**. Release 1.0 is commit db5d927, built by
-run r16 with `make signoff` from a clean checkout (its steps after the
-final database as `make signoff-checks`; section Release 1.0): routed
-with no router violation, it passes 26 of the 29 sign-off checks, DRC, LVS and hold
-among them. Setup at the slow corner misses by 1.00 ns at 62 endpoints,
-six pins are over the capacitance limit and one register clock pin is
-over the clock slew limit. The open items are listed below the table and
-in the section Release 1.0, and each failure stands in `signoff/pending`.
+The block is **not signed off**. The latest run, r18, ran `make signoff`
+from a clean checkout of commit f5ddb17 in one command. Routed with no
+router violation, its layout passes every sign-off check but setup:
+DRC, LVS, hold, electrical and clocks among them. Setup at the slow
+corner misses by 0.43 ns at 23 endpoints. The own clock report and
+utilization checks fail as well. The open items are listed below the
+table, and each failure stands in `signoff/pending`. Release 1.0 is
+commit db5d927, built by run r16 (section Release 1.0), which missed
+setup by 1.00 ns and also failed electrical and clocks.
 
 ## Targets and results
 
@@ -40,55 +40,52 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -1.00 ns, 62 endpoints, TNS -16.85 ns (47 in the stage 5 twiddle) | r16 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.070 ns at fast | r16 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.10 to 0.34 ns ahead of the mean register arrival at slow at the clock tree stage; 0.023 to 0.372 ns on the extracted layout (bank 2's pins at 0.023 ns) | r16 clock report |
-| input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r16 sign-off |
-| output stream | 3.6 ns outside the block | met; port registers within 0.255 ns of the mean clock arrival at slow (limit 0.5) | r16 sign-off |
-| modes | functional, and scan shift at 25 MHz | both timed; shift mode misses only the clock slew pin and the capacitance pins below | r16 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r16 own checks |
-| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r16 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r16 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) on VSS, 0.050% on VDD, at the workload's 83.8 mW | r16 sign-off |
-| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r16 sign-off (bench) |
-| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r16 sign-off (bench) |
-| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r16 sign-off (bench, gatesim) |
-| RTL against layout | final netlist matches the RTL | proved but for 15 of 22,528 points, which pass 20,000 random cycles | r16 sign-off (rtl) |
-| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r16 sign-off |
-| size | about 34,000 cells | 70,113 placed cells with FFT_POINTS = 128 | r16 sign-off |
-| electrical | Liberty limits | slew and fanout met; 6 pins over the capacitance limit at slow (worst 338 fF against 300) | r16 sign-off |
-| clock slew | 150 ps at register clock pins, typical corner | one pin at 161 ps | r16 sign-off |
-| antennas | kit rule | no net over the ratio | r16 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 73 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r16 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.2 ps on every judged figure | r16 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN, with slack, electrical and clocks open | r16 |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.43 ns, 23 endpoints, TNS -4.20 ns | r18 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.039 ns at fast | r18 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.18 to 0.31 ns ahead of the mean register arrival at slow at the clock tree stage; 0.073 to 0.334 ns on the extracted layout (bank 0's pins at 0.073 ns) | r18 clock report |
+| input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r18 sign-off |
+| output stream | 3.6 ns outside the block | met; port registers within 0.457 ns of the mean clock arrival at slow (limit 0.5) | r18 sign-off |
+| modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r18 sign-off |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r18 own checks |
+| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r18 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r18 |
+| static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.056% on VDD, at the workload's 81.7 mW | r18 sign-off |
+| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r18 sign-off (bench) |
+| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r18 sign-off (bench) |
+| bit-exact results | all runs against the model, on RTL and netlists | 8 runs pass on the RTL, the synthesized and the routed netlist | r18 sign-off (bench, gatesim) |
+| RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r18 sign-off (rtl) |
+| coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r18 sign-off |
+| size | about 34,000 cells | 69,468 placed cells with FFT_POINTS = 128 | r18 |
+| electrical | Liberty limits | slew, capacitance and fanout met | r18 sign-off |
+| clock slew | 150 ps at register clock pins, typical corner | met; worst 80 ps | r18 sign-off |
+| antennas | kit rule | no net over the ratio | r18 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 77 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r18 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every judged figure | r18 |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached: setup at slow is open (SIGNOFF FAIL, since the run still carried pending rows for electrical and clocks, which passed; see runs/r18.rst) | r18 |
 
 ## Open items
 
-Each item is a figure of release 1.0 (run r16) unless it names another
-run.
+Each item is a figure of run r18 unless it names another run.
 
-- Setup misses by up to 1.00 ns at slow, at 62 endpoints. 47 are in the
-  stage 5 twiddle, which placement splits across the east island: its
-  real multiplier stands north of the island and the rest of the unit
-  south of it. The others are six register-read answers into the
-  parser's answer register, six in the bank 1 and bank 3 datapaths and
-  three in the stage 1 twiddle.
-- Six pins are over the capacitance limit at slow (worst 338 fF against
-  300), on buffers of the accumulator's shared answer nets and on nets
-  that cross the island row.
-- One register clock pin of the stage 5 twiddle reaches 161 ps of clock
-  slew at the typical corner (limit 150 ps). The clock report finds the
-  register arrivals spread over 0.797 ns at slow (own budget 0.30 ns), an
-  insertion delay of 2.58 ns (2.0 ns), and bank 2's SRAM clock only
-  0.023 ns ahead of the register mean.
+- Setup misses by up to 0.43 ns at slow, at 23 endpoints (TNS
+  -4.20 ns): register-read answers into the parser's answer register,
+  the power unit's high and low words, the stage 3 butterfly outputs,
+  the bank 1 and bank 2 select registers after the SRAM read, and the
+  stage 1 twiddle's shared product. No class dominates.
 - The ECO stage is in the chain and has not yet improved a layout. On
-  r16's database it rejected its own changes (setup -1.00 to -3.46 ns),
-  as on r12's (-4.16 to -8.50 ns). The nets that grew are the changed
-  nets of the stage 5 twiddle's real multiplier, which stands split
-  across the island row, routed round it again. Besides its 412 changed
-  nets the stage drops and routes again every net with an off-grid pin
-  access: 1,418 SRAM nets and 122 port nets on r15's database.
+  r18 it rejected its own changes (-0.425 to -0.507 ns). A trial that
+  only dropped and routed again the 1,540 nets with off-grid pin access
+  read -0.426 ns, so the loss comes from the repairs themselves: the
+  fanout repair, whose count of loads is not sign-off's (22 against 4 on
+  one parser net), put buffers on the reset net (new recovery misses), and the
+  repaired bank 1 select paths came out slower once routed. Without the
+  fanout repair, OpenROAD stopped with a segmentation fault at the first
+  setup move (in the global router's record of changed nets), so the
+  stage still runs it; the trials are in the record r18.
+- The clock report finds the register arrivals spread over 0.805 ns at
+  slow (own budget 0.30 ns), an insertion delay of 2.61 ns (2.0 ns), and
+  bank 0's SRAM clock only 0.073 ns ahead of the register mean (window
+  from 0.10 ns). Sign-off's own clock checks pass.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A one-beat read of an FFT or bank word in the cycle after the write
@@ -100,11 +97,6 @@ run.
   multipliers and the mixer take about 22,000 cells at any FFT length.
 - One mutant of the default draw and five of a second draw survive; no
   input within the specification reaches them (record "Bench, coverage and mutants").
-- Run r17 keeps the stage 5 twiddle on one side of the island row at
-  placement and raises the capacitance margin at global routing. At
-  global routing after repair it reads -0.67 ns (r16: -0.41 ns) with a
-  smaller total negative slack; it has not been routed in detail. It is
-  on main after release 1.0 and not in it.
 
 ## Release 1.0
 
@@ -195,13 +187,13 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make review-cases` | builds the testbench with Verilator and runs the cases that the RTL still fails (run `memtest_end`, review row L2), after checking that each matches the model's output; it exits non-zero while one fails |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
-For release 1.0 (run r16), `make signoff` rebuilt every stage from a
-clean checkout: synthesis to placement took 12 minutes, the clock tree
-3, global routing with its repairs 8, detailed routing with two antenna
-rounds 97, the ECO stage 32 and the final views 1, on 12 threads. Its
-later steps ran as `make signoff-checks` (section Release 1.0): the
-sign-off run took 74 minutes with DRC ending last, and the own checks,
-views and read-in check 11 more.
+In run r18, `make signoff` rebuilt every stage from a clean checkout on
+12 threads and went on to the sign-off in one command: synthesis to
+placement took 14 minutes, the clock tree 4, global routing with its
+repairs 7, detailed routing with two antenna rounds 56, the ECO stage 36
+and the final views under 1. The sign-off run then took 77 minutes,
+with DRC ending last, and the own checks, views and read-in check 13
+more, 3 hours 28 minutes in all.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
