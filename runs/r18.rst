@@ -196,6 +196,27 @@ Own checks and views
    check_tm2: PASSED
    utilization: FAIL floorplan utilization 53.38% outside 51.0% to 53.0%
 
+The skew is in the tree's free part, not between gated branches. On the
+final database with sign-off's slow SPEF, the 3,520 registers with no
+clock gate above them arrive between 1.796 and 2.610 ns, while the mean
+arrival of each of the 22 gated branches lies between 1.93 and 2.49 ns.
+The free registers' arrival follows the number of buffers above them:
+
+.. code-block:: text
+
+   buffers above the register   registers   mean arrival, slow (ns)
+   10                                   2       1.818
+   11                                  24       1.915
+   12                               2,154       2.047
+   13                               1,277       2.240
+   14                                  63       2.502
+
+The flow's steps after the tree builder add levels: the split of nets
+over 8 loads and the repeaters on clock wires over 450 um. Which of them
+makes the difference was not counted. The latest registers (2.61 ns)
+stand near the output stream pins at x = 1,140 to 1,190 um, y = 150 to
+215 um. This was read from the database and not yet tried as a fix.
+
 ``make handoff`` wrote the views and ``make handoff-check`` passed all
 14 of its checks. The Liberty models against flat timing of the routed
 netlist, model minus flat at the widest port:
