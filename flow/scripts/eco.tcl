@@ -101,7 +101,21 @@ set nets_before [net_states]
 
 # Repair slew, capacitance, setup and hold on the extracted wires, with the clock tree left as built
 remove_fillers
+
+# Hold the nets over 8 loads out of repair_design. Its fanout count is not sign-off's, and its buffers on the reset
+# and bank nets cost setup once routed (run r18). It still runs, since setup repair without it crashed (run r18).
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [llength [$net getITerms]] > 9} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "eco: [llength $held] nets over 8 loads held from repair_design"
 repair_design_all -slew_margin 10 -cap_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
 check_fanout $max_signal_fanout
 
 # Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
