@@ -228,6 +228,34 @@ puts "eco: $off_grid wires with off-grid pin access dropped"
 # Route the changed nets globally
 global_route -end_incremental -allow_congestion
 
+# Make again each changed net that got no guide, and route it in a second incremental pass. The global router
+# skipped some of the new hold buffers' nets, though they were reconnected as above, and the detailed router then
+# left them open with no violation (run r19). A net made after the router started is routed.
+set unguided [unguided_nets $changed]
+if {[llength $unguided]} {
+  puts "eco: [llength $unguided] changed nets without a guide, made again"
+  global_route -start_incremental
+  set names [lmap net $changed {$net getName}]
+  foreach net $unguided {
+    set name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set changed [lmap name $names {$block findNet $name}]
+  set unguided [unguided_nets $changed]
+  if {[llength $unguided]} {
+    error "[llength $unguided] changed nets still without a guide: [lmap net $unguided {$net getName}]"
+  }
+}
+
 # Fill the rows before detailed routing and connect the new cells' supplies
 filler_placement $fill_cells
 global_connect
@@ -289,7 +317,8 @@ set after [read_result $reports/eco_after.txt]
       }
     }
   }
-  foreach name {"pins over the slew limit" "pins over the capacitance limit" "pins over the fanout limit"} {
+  foreach name {"pins over the slew limit" "pins over the capacitance limit" "pins over the fanout limit"
+      "nets without a wire"} {
     if {[dict get $after $name] > [dict get $before $name]} {
       lappend worse $name
     }

@@ -44,11 +44,36 @@ proc eco_figures {title report} {
   dict set figures "pins over the slew limit" [sta::max_slew_violation_count]
   dict set figures "pins over the capacitance limit" [sta::max_capacitance_violation_count]
   dict set figures "pins over the fanout limit" [sta::max_fanout_violation_count]
+  dict set figures "nets without a wire" [llength [unrouted_nets]]
   puts "eco: $title"
   dict for {name value} $figures {
     puts [format "eco:   %-34s %10s" $name $value]
   }
   return $figures
+}
+
+# Signal nets with two or more pins and no wire. The detailed router reports no violation for a net that it
+# was given no guide for, and leaves it open (run r19).
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Changed nets with two or more pins and no global route guide
+proc unguided_nets {nets} {
+  set unguided {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
 }
 
 # Drop a net's wire, so that the detailed router routes it again from its guide
