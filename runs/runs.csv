@@ -34,3 +34,4 @@ r18e,2026-12-26,f5ddb17 with setup repair by sizing only (r16 routed database),r
 r18c,2026-12-27,f5ddb17 without the ECO's fanout repair (r18 routed database),routed ECO trial: stock setup moves (crashed in setup repair),not read,not read,not read,not run,not run,2823961
 r18d,2026-12-27,f5ddb17 without the ECO's fanout repair and with sizing only (r18 routed database),routed ECO trial: sizing only (crashed in setup repair),not read,not read,not read,not run,not run,2823961
 r19,2026-12-27,4b7985e (clean checkout; make signoff),sign-off stopped during DRC (ECO kept; 19 of its new hold nets open: parasitics routing and LVS fail),-0.288,-2.755,0.055,0,not run,2823961
+r20,2026-12-27,b9ff138 (r19 clone; ECO and later stages run again),sign-off of the routed layout (SIGNOFF OPEN: setup at slow only),-0.308,-2.736,0.055,0,0,2823961

@@ -22,15 +22,16 @@ between the islands and the output stream pins, and the mixer under the
 first delay line. The global routing congestion map of the same run is
 in doc/images/havre_esp_congestion.png, and its record is runs/r18.rst.
 
-The block is **not signed off**. The latest run, r18, ran `make signoff`
-from a clean checkout of commit f5ddb17 in one command. Routed with no
-router violation, its layout passes every sign-off check but setup:
-DRC, LVS, hold, electrical and clocks among them. Setup at the slow
-corner misses by 0.43 ns at 23 endpoints. The own clock report and
-utilization checks fail as well. The open items are listed below the
-table, and each failure stands in `signoff/pending`. Release 1.0 is
-commit db5d927, built by run r16 (section Release 1.0), which missed
-setup by 1.00 ns and also failed electrical and clocks.
+The block is **not signed off**. The latest sign-off, run r20, read the
+layout that `make signoff` built from a clean checkout in run r19, with
+the ECO stage run again after its fix (commit b9ff138). Routed with no
+router violation, the layout passes every sign-off check but setup:
+DRC, LVS, hold, electrical and clocks among them (SIGNOFF OPEN). Setup
+at the slow corner misses by 0.31 ns at 19 endpoints. The own clock
+report and utilization checks fail as well. The open items are listed
+below the table, and each failure stands in `signoff/pending`. Release
+1.0 is commit db5d927, built by run r16 (section Release 1.0), which
+missed setup by 1.00 ns and also failed electrical and clocks.
 
 ## Targets and results
 
@@ -40,13 +41,13 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.43 ns, 23 endpoints, TNS -4.20 ns | r18 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.039 ns at fast | r18 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.18 to 0.31 ns ahead of the mean register arrival at slow at the clock tree stage; 0.073 to 0.334 ns on the extracted layout (bank 0's pins at 0.073 ns) | r18 clock report |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.31 ns, 19 endpoints, TNS -2.74 ns | r20 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.055 ns at fast | r20 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.18 to 0.31 ns ahead of the mean register arrival at slow at the clock tree stage (r18); 0.060 to 0.318 ns on the extracted layout, two pins under 0.10 ns | r20 clock report |
 | input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r18 sign-off |
 | output stream | 3.6 ns outside the block | met; port registers within 0.457 ns of the mean clock arrival at slow (limit 0.5) | r18 sign-off |
 | modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r18 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r18 own checks |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r20 own checks |
 | outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r18 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r18 |
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.056% on VDD, at the workload's 81.7 mW | r18 sign-off |
@@ -56,36 +57,36 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r18 sign-off (rtl) |
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r18 sign-off |
 | size | about 34,000 cells | 69,468 placed cells with FFT_POINTS = 128 | r18 |
-| electrical | Liberty limits | slew, capacitance and fanout met | r18 sign-off |
+| electrical | Liberty limits | slew, capacitance and fanout met | r20 sign-off |
 | clock slew | 150 ps at register clock pins, typical corner | met; worst 80 ps | r18 sign-off |
 | antennas | kit rule | no net over the ratio | r18 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 77 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r18 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every judged figure | r18 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached: setup at slow is open (SIGNOFF FAIL, since the run still carried pending rows for electrical and clocks, which passed; see runs/r18.rst) | r18 |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 54 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r20 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.4 ps on every judged figure | r20 |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN with setup at slow the one open check (runs/r20.rst) | r20 |
 
 ## Open items
 
-Each item is a figure of run r18 unless it names another run.
+Each item is a figure of run r20 unless it names another run.
 
-- Setup misses by up to 0.43 ns at slow, at 23 endpoints (TNS
-  -4.20 ns): register-read answers into the parser's answer register,
-  the power unit's high and low words, the stage 3 butterfly outputs,
-  the bank 1 and bank 2 select registers after the SRAM read, and the
-  stage 1 twiddle's shared product. No class dominates.
-- The ECO stage is in the chain and has not yet improved a layout. On
-  r18 it rejected its own changes (-0.425 to -0.507 ns). A trial that
-  only dropped and routed again the 1,540 nets with off-grid pin access
-  read -0.426 ns, so the loss comes from the repairs themselves: the
-  fanout repair, whose count of loads is not sign-off's (22 against 4 on
-  one parser net), put buffers on the reset net (new recovery misses), and the
-  repaired bank 1 select paths came out slower once routed. Without the
-  fanout repair, OpenROAD stopped with a segmentation fault at the first
-  setup move (in the global router's record of changed nets), so the
-  stage still runs it; the trials are in the record r18.
-- The clock report finds the register arrivals spread over 0.805 ns at
-  slow (own budget 0.30 ns), an insertion delay of 2.61 ns (2.0 ns), and
-  bank 0's SRAM clock only 0.073 ns ahead of the register mean (window
-  from 0.10 ns). Sign-off's own clock checks pass.
+- Setup misses by up to 0.31 ns at slow, at 19 endpoints (TNS
+  -2.74 ns). Most of the worst paths end in one stage where a cell of
+  drive strength one drives a single net of 80 to 92 fF, 1.0 to 1.6 ns
+  in that stage: into the stage 3 butterfly outputs, the bank 2 select
+  registers and the parser's answer register. The bank 1 select paths
+  run through six slow stages from the readout packer instead.
+- The ECO stage improves the layout since run r20 (-0.43 to -0.31 ns).
+  In run r19 it kept a trial with 19 new hold buffers' nets unrouted,
+  which the global router had skipped and the detailed router left open
+  with no violation; sign-off's parasitics, routing and LVS checks
+  found them. The stage now makes such nets again so that they are
+  routed, and counts the nets without a wire (runs/r19.rst). Its setup
+  repair estimates the nets it changes from placement, so it read
+  -0.09 ns for a trial that routed at -0.31 ns.
+- The clock report finds the register arrivals spread over 0.815 ns at
+  slow (own budget 0.30 ns), an insertion delay of 2.65 ns (2.0 ns), and
+  two SRAM clock pins only 0.06 ns ahead of the register mean (window
+  from 0.10 ns). The repeaters on long clock wires add one or two levels
+  on the east branches only. Sign-off's own clock checks pass.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A one-beat read of an FFT or bank word in the cycle after the write
