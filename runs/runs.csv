@@ -35,3 +35,7 @@ r18c,2026-12-27,f5ddb17 without the ECO's fanout repair (r18 routed database),ro
 r18d,2026-12-27,f5ddb17 without the ECO's fanout repair and with sizing only (r18 routed database),routed ECO trial: sizing only (crashed in setup repair),not read,not read,not read,not run,not run,2823961
 r19,2026-12-27,4b7985e (clean checkout; make signoff),sign-off stopped during DRC (ECO kept; 19 of its new hold nets open: parasitics routing and LVS fail),-0.288,-2.755,0.055,0,not run,2823961
 r20,2026-12-27,b9ff138 (r19 clone; ECO and later stages run again),sign-off of the routed layout (SIGNOFF OPEN: setup at slow only),-0.308,-2.736,0.055,0,0,2823961
+r21a,2026-12-27,4b7985e with clock tree trial t1 (r19 placed database),global routing after repair (tree with one depth for every register),-0.31,-0.86,0.05,0,not run,2823961
+r21b,2026-12-27,4b7985e with clock tree trial t2 (the tree of f18c1f9; r19 placed database),global routing after repair,-0.20,-0.37,0.10,0,not run,2823961
+r21,2026-12-27,f18c1f9 (r19 clone; clock tree and later stages run again),sign-off stopped after the checks to IR drop (ECO rejected for one more fanout pin; electrical fails on two slew pins),-0.665,-4.839,0.003,0,not run,2823961
+r21c,2026-12-27,740154f (r21 clone; ECO run again with setup repair keeping every buffer),routed ECO trial (rejected: one more fanout pin from antenna diodes),-0.329,-1.1,0.092,0,not run,2823961
