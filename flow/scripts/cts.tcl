@@ -29,7 +29,7 @@ if {[llength $sram_pins] == 0} {
 }
 
 # Build the register tree and a tree below every clock gate
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
@@ -65,14 +65,6 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 insert_buffer -net clk_core -buffer_cell $cts_root_buffer -location [list [expr {$port_x + 10}] $port_y] \
   -buffer_name clkbuf_port -net_name clknet_port
-
-# Repeat clock wires longer than cts_wire_length, with the tree's own buffers rather than small ones (0: none)
-if {$cts_wire_length > 0} {
-  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}]
-  set_dont_use $small_buffers
-  repair_clock_nets -max_wire_length $cts_wire_length
-  unset_dont_use $small_buffers
-}
 
 # Split the loads of an overloaded clock net into groups of at most the cluster size, halving the longer side each time
 proc split_loads {iterms limit} {
@@ -130,6 +122,173 @@ while {[llength $pending]} {
   incr split_nets
 }
 puts "cts: split $split_nets clock nets over $cts_cluster_size loads"
+
+# Hang every register of a branch at the branch's common depth, so that each has as many buffers above it as
+# the rest. The tree builder leaves a few registers on trunk nets, and a gate moved off a delay chain leaves
+# its neighbors at the chain's end. Each such register goes to the nearest leaf net of the register tree with
+# room below attach within max_distance, or else below a new leaf buffer on the nearest net one level up. In the
+# free tree, attach is the register tree's root, since the gates' delay chains arrive early.
+proc hang_strays {root attach limit max_distance buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set depths [dict create]
+  set nets {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    lappend nets [list $net $depth]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$depth + 1}]]
+        }
+      } elseif {[is_register_clock $iterm]} {
+        dict incr depths $depth
+      }
+    }
+  }
+  if {[dict size $depths] == 0} {
+    return 0
+  }
+  set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+  set targets [dict create]
+  foreach net [branch_nets $attach] {
+    dict set targets [$net getName] 1
+  }
+
+  # Sort the nets into leaves, parents and nets with strays
+  set leaves {}
+  set parents {}
+  set strays {}
+  foreach entry $nets {
+    lassign $entry net depth
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend strays {*}$registers
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set target [dict exists $targets [$net getName]]
+    if {$depth == $common && $others == 0 && $target} {
+      lappend leaves [list $net $x $y [llength $registers]]
+    } else {
+      lappend strays {*}$registers
+    }
+    if {$depth == $common - 1 && $target} {
+      lappend parents [list $net $x $y [expr {[llength $registers] + $others}]]
+    }
+  }
+
+  # Move each stray
+  set moved 0
+  foreach iterm $strays {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set best [nearest_net $leaves $register_x $register_y $limit]
+    if {[llength $best] && [lindex $best 1] <= $max_distance * $dbu} {
+      set index [lindex $best 0]
+      $iterm disconnect
+      $iterm connect [lindex $leaves $index 0]
+      lset leaves $index 3 [expr {[lindex $leaves $index 3] + 1}]
+      incr moved
+      continue
+    }
+    set best [nearest_net $parents $register_x $register_y $limit]
+    if {[llength $best] == 0} {
+      continue
+    }
+    set index [lindex $best 0]
+    set name clkbuf_stray_[incr ::stray_buffers]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set net [odb::dbNet_create $block clknet_stray_$::stray_buffers]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [lindex $parents $index 0]
+    [$leaf findITerm X] connect $net
+    $leaf setLocation $register_x $register_y
+    $leaf setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+    lset parents $index 3 [expr {[lindex $parents $index 3] + 1}]
+    lappend leaves [list [$iterm getNet] $register_x $register_y 1]
+    incr moved
+  }
+  return $moved
+}
+
+# Index and distance of the net in a list of {net x y loads} whose driver is nearest a point, among those with room
+proc nearest_net {nets x y limit} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $nets {
+    lassign $entry net net_x net_y loads
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$loads < $limit && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return {}
+  }
+  return [list $best $best_distance]
+}
+
+# List the tree nets below a net, through buffers
+proc branch_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+  return [expr {[$master isSequential] && $clock && ![string match sg13g2_*lgcp* [$master getName]]}]
+}
+
+set stray_buffers 0
+set root_net [[$block findBTerm clk_core] getNet]
+set register_root [$block findNet clk_core_regs]
+if {$register_root eq "NULL"} {
+  error "cts: found no register tree net clk_core_regs"
+}
+set strays [hang_strays $root_net $register_root $cts_cluster_size $cts_stray_distance $cts_leaf_buffer]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    incr strays [hang_strays $gated $gated $cts_cluster_size $cts_stray_distance $cts_leaf_buffer]
+  }
+}
+puts "cts: hung $strays registers at their branch's common depth"
 
 # Put the root buffer of each gated branch beside its clock gate, which has a drive strength of one, and in the gate's fence
 foreach inst [$block getInsts] {
@@ -211,6 +370,109 @@ proc remove_dead_chain {net} {
   return $removed
 }
 
+# Resize the buffers below a net from the leaves up, so that the branches under each net arrive together. Early
+# branches get a smaller buffer, and no register changes its number of buffers. A size that pushes the slew on the
+# buffer's own net over slew_limit is not taken.
+proc balance_tree {root sizes slew_limit tolerance} {
+  set levels {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    lappend levels $pending
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  set resized 0
+  foreach nets [lreverse $levels] {
+    foreach net $nets {
+      set siblings {}
+      set target 0.0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+            || [[$inst findITerm X] getNet] eq "NULL"} {
+          continue
+        }
+        lassign [clock_branch [[$inst findITerm X] getNet]] registers below
+        if {[llength $registers] == 0 || [drives_gate $below]} {
+          continue
+        }
+        set mean [mean_arrival $registers]
+        lappend siblings [list $inst $registers $mean]
+        set target [expr {max($target, $mean)}]
+      }
+      if {[llength $siblings] < 2} {
+        continue
+      }
+      foreach sibling $siblings {
+        lassign $sibling inst registers mean
+        if {$mean >= $target - $tolerance} {
+          continue
+        }
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_error [expr {$target - $mean}]
+        foreach size $sizes {
+          if {$size eq $original} {
+            continue
+          }
+          resize_buffer $inst $size
+          set slew 0.0
+          foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+              set slew [expr {max($slew, [pin_slew $load])}]
+            }
+          }
+          set error [expr {abs($target - [mean_arrival $registers])}]
+          if {$slew <= $slew_limit && $error < $best_error} {
+            set best $size
+            set best_error $error
+          }
+        }
+        resize_buffer $inst $best
+        if {$best ne $original} {
+          incr resized
+        }
+      }
+    }
+  }
+  return $resized
+}
+
+proc drives_gate {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Resize a buffer and estimate its two nets again before any arrival is read, since replace_cell drops their wires
+proc resize_buffer {inst size} {
+  replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */$size] 0]
+  foreach pin {A X} {
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} [[[$inst findITerm $pin] getNet] getName]]]
+  }
+}
+
+proc pin_slew {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins [string map {\\ {}} $name]] slew_max_rise]
+}
+
 # Find the clock gates on the tree
 set gates {}
 foreach inst [$block getInsts] {
@@ -219,10 +481,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Balance the free tree before the gates are measured against it
+set resized [balance_tree $root_net $cts_balance_sizes $cts_balance_slew $cts_balance_tolerance]
+puts "cts: resized $resized free tree buffers to balance their branches"
+
 # Hang each clock gate on the free tree net whose arrival best matches the free registers' mean less the gate's own
 # branch delay. Only nets without registers serve as taps. Taps are read once a pass, and idle buffers go at its end.
-set root_net [[$block findBTerm clk_core] getNet]
-foreach pass {1 2} {
+for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
   lassign [clock_branch $root_net] free_registers free_nets
   set free_mean [mean_arrival $free_registers]
 
@@ -301,17 +566,67 @@ foreach pass {1 2} {
   puts [format "cts: pass %d free mean %.3f ns, moved %d branches, removed %d idle tree buffers" $pass $free_mean $moved $removed]
 }
 
+# Give a buffer the size that brings the mean arrival of the named pins nearest target; 1 if the size changed
+proc size_to_target {inst sizes names target} {
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_error [expr {abs([mean_arrival $names] - $target)}]
+  foreach size $sizes {
+    if {$size eq $original} {
+      continue
+    }
+    resize_buffer $inst $size
+    set error [expr {abs([mean_arrival $names] - $target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  resize_buffer $inst $best
+  return [expr {$best ne $original}]
+}
+
+# Size the root buffer of each gated branch, the one beside its gate, to bring the branch nearest the free mean
+lassign [clock_branch $root_net] free_registers free_nets
+set free_mean [mean_arrival $free_registers]
+set trimmed 0
+foreach gate $gates {
+  set loads [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set registers [lindex [clock_branch [[$buffer findITerm X] getNet]] 0]
+  incr trimmed [size_to_target $buffer $cts_balance_sizes $registers $free_mean]
+}
+puts "cts: resized the root buffer of $trimmed gated branches"
+
+# Hang again the registers that a moved gate left on a delay chain, and balance the free tree again, since the gates
+# and their wires load the taps
+set strays [hang_strays $root_net $register_root $cts_cluster_size $cts_stray_distance $cts_leaf_buffer]
+puts "cts: hung $strays free registers at the common depth after the gates were hung"
+estimate_parasitics -placement
+set resized [balance_tree $root_net $cts_balance_sizes $cts_balance_slew $cts_balance_tolerance]
+puts "cts: resized $resized free tree buffers after the gates were hung"
+
 # Measure the mean register arrival
-set arrivals {}
+set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set value [get_property $pin arrival_max_rise]
   if {[string is double -strict $value] && [llength [get_property $pin clocks]]} {
-    lappend arrivals $value
+    lappend register_pins $pin
   }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "cts: %d register clock pins, mean arrival %.3f ns, range %.3f to %.3f ns" [llength $arrivals] $register_mean \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+proc report_register_arrivals {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: %d register clock pins, mean arrival %.3f ns, range %.3f to %.3f ns" [llength $arrivals] $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  return $mean
+}
+
+set register_mean [report_register_arrivals $register_pins]
 
 # List the tree nets ahead of every clock gate, each with its driver's arrival and place
 set taps {}
@@ -340,15 +655,23 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $taps] tree nets can take an SRAM clock pin"
 
-# Hang each SRAM clock pin on the tap whose arrival, with distance counted against it, comes nearest the lead.
-# Only taps on the pin edge's side of the macro count, because a wire round the macro would make the SRAM late.
+# Hang each SRAM on a buffer of its own, placed beside the tap whose arrival, with the buffer's delay and the
+# distance counted against it, comes nearest the lead. The buffer drives the wire to the macro, so that the wire
+# does not slow the registers on the tap. Only taps on the pin edge's side of the macro count, because a wire round
+# the macro would make the SRAM late.
 set target [expr {$register_mean - $sram_clock_lead}]
+set macros [dict create]
 foreach iterm $sram_pins {
-  set box [$iterm getBBox]
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set sram_buffers {}
+dict for {name pins} $macros {
+  set box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set macro_box [[$iterm getInst] getBBox]
-  set faces_north [expr {[[$iterm getInst] getOrient] eq "MX"}]
+  set macro [[lindex $pins 0] getInst]
+  set macro_box [$macro getBBox]
+  set faces_north [expr {[$macro getOrient] eq "MX"}]
   set best {}
   set best_cost 1e9
   foreach tap $taps {
@@ -360,22 +683,45 @@ foreach iterm $sram_pins {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + $distance * $sram_tap_cost_per_um}]
+    set cost [expr {abs($arrival + $sram_buffer_delay - $target) + $distance * $sram_tap_cost_per_um}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap
     }
   }
   if {$best eq ""} {
-    error "cts: no tree net can take [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "cts: no tree net can take $name"
   }
-  set index [lsearch -exact -index 0 $taps [lindex $best 0]]
-  lset taps $index 4 [expr {[lindex $best 4] + 1}]
-  $iterm connect [lindex $best 0]
+  lassign $best net arrival x y loads
+  set index [lsearch -exact -index 0 $taps $net]
+  lset taps $index 4 [expr {$loads + 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_[llength $sram_buffers]]
+  set output [odb::dbNet_create $block clknet_sram_[llength $sram_buffers]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  lappend sram_buffers [list $buffer $pins]
+}
+estimate_parasitics -placement
+
+# Size each SRAM buffer to bring its macro's clock nearest the lead
+foreach entry $sram_buffers {
+  lassign $entry buffer pins
+  set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  size_to_target $buffer $cts_balance_sizes $names $target
 }
 
+# Balance the free tree once more, since the SRAM buffers load their taps
+set resized [balance_tree $root_net $cts_balance_sizes $cts_balance_slew $cts_balance_tolerance]
+puts "cts: resized $resized free tree buffers after the SRAMs were hung"
+set register_mean [report_register_arrivals $register_pins]
+
 # Report the lead of every SRAM clock pin
-estimate_parasitics -placement
 foreach iterm $sram_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set arrival [get_property [get_pins $name] arrival_max_rise]
