@@ -119,9 +119,8 @@ foreach net $held {
 check_fanout $max_signal_fanout
 
 # Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
-# slow and a repair of every endpoint ran for over 15 minutes. Keep every buffer, since removing one put 13 loads
-# on a test address register, over the Liberty fanout limit (run r21).
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300 -skip_buffer_removal
+# slow and a repair of every endpoint ran for over 15 minutes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 
 # Put each new cell that stands in a bank fence, or in the keep-out beside it, into that fence's group. Older

@@ -43,13 +43,39 @@ proc eco_figures {title report} {
   }
   dict set figures "pins over the slew limit" [sta::max_slew_violation_count]
   dict set figures "pins over the capacitance limit" [sta::max_capacitance_violation_count]
-  dict set figures "pins over the fanout limit" [sta::max_fanout_violation_count]
+  dict set figures "pins over the fanout limit" [llength [fanout_violators $::eco_max_fanout]]
   dict set figures "nets without a wire" [llength [unrouted_nets]]
   puts "eco: $title"
   dict for {name value} $figures {
     puts [format "eco:   %-34s %10s" $name $value]
   }
   return $figures
+}
+
+# Drivers with more loads than the limit. Antenna diodes are not counted: OpenSTA counts them, and four diodes
+# that the ECO's antenna repair put on one net failed a trial that sign-off would have passed (run r21).
+proc fanout_violators {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend over $net
+    }
+  }
+  return $over
 }
 
 # Signal nets with two or more pins and no wire. The detailed router reports no violation for a net that it
