@@ -52,6 +52,9 @@ proc eco_figures {title report} {
   return $figures
 }
 
+# The kit's Liberty fanout limit
+set eco_max_fanout 8
+
 # Drivers with more loads than the limit. Antenna diodes are not counted: OpenSTA counts them, and four diodes
 # that the ECO's antenna repair put on one net failed a trial that sign-off would have passed (run r21).
 proc fanout_violators {limit} {

@@ -35,8 +35,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set antenna_rounds 3
 
-# Routed ECO: the kit's Liberty fanout limit, which its judgment counts without antenna diodes
-set eco_max_fanout 8
-
 # Routed ECO: the buffer that splits a clock net over the fanout limit
 set eco_clock_buffer sg13g2_buf_8
