@@ -86,8 +86,7 @@ ns) are the exception: six stages of 0.4 to 0.65 ns each from
 ``u_readout/packer_busy``, with no single long net. The ECO's setup
 repair estimated -0.09 ns for its trial and read -0.31 ns once routed,
 because it estimates the nets it changes from placement. Buffering each
-such net at its driver is the next fix. It was not tried in this
-session.
+such net at its driver is the next fix. It has not been tried.
 
 Own checks and views
 --------------------

@@ -39,3 +39,4 @@ r21a,2026-12-27,4b7985e with clock tree trial t1 (r19 placed database),global ro
 r21b,2026-12-27,4b7985e with clock tree trial t2 (the tree of f18c1f9; r19 placed database),global routing after repair,-0.20,-0.37,0.10,0,not run,2823961
 r21,2026-12-27,f18c1f9 (r19 clone; clock tree and later stages run again),sign-off stopped after the checks to IR drop (ECO rejected for one more fanout pin; electrical fails on two slew pins),-0.665,-4.839,0.003,0,not run,2823961
 r21c,2026-12-27,740154f (r21 clone; ECO run again with setup repair keeping every buffer),routed ECO trial (rejected: one more fanout pin from antenna diodes),-0.329,-1.1,0.092,0,not run,2823961
+r22,2026-12-27,77eb9ed (r21 clone; ECO and later stages run again),sign-off of the routed layout (SIGNOFF OPEN: setup at slow only),-0.179,-1.074,0.091,0,0,2823961

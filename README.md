@@ -9,9 +9,9 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Placed cells by unit, run r18](doc/images/havre_esp_units.png)
+![Placed cells by unit, run r22](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of run r18 with its
+The picture shows the routed block of run r22 with its
 cells coloured by unit, drawn from the final DEF by
 `scripts/unit_picture.py` (`make unit-picture`): the two FFT delay lines
 and the slice table in a row along the north edge, the reference table
@@ -19,19 +19,23 @@ in the south-west corner, and the four accumulator banks back to back in
 two islands east of the centre, each bank's datapath on its own pin
 edge. The FFT (teal) fills most of the core; the readout (pink) sits
 between the islands and the output stream pins, and the mixer under the
-first delay line. The global routing congestion map of the same run is
-in doc/images/havre_esp_congestion.png, and its record is runs/r18.rst.
+first delay line. The global routing congestion map in
+doc/images/havre_esp_congestion.png is run r21's, whose global and
+detailed routing run r22 took over (mean 72.8%, no cell over 100%). The
+records are runs/r21.rst and runs/r22.rst.
 
-The block is **not signed off**. The latest sign-off, run r20, read the
+The block is **not signed off**. The latest sign-off, run r22, read the
 layout that `make signoff` built from a clean checkout in run r19, with
-the ECO stage run again after its fix (commit b9ff138). Routed with no
-router violation, the layout passes every sign-off check but setup:
-DRC, LVS, hold, electrical and clocks among them (SIGNOFF OPEN). Setup
-at the slow corner misses by 0.31 ns at 19 endpoints. The own clock
-report and utilization checks fail as well. The open items are listed
-below the table, and each failure stands in `signoff/pending`. Release
-1.0 is commit db5d927, built by run r16 (section Release 1.0), which
-missed setup by 1.00 ns and also failed electrical and clocks.
+the clock tree and every stage after it run again for the flow of commit
+77eb9ed (runs r21 and r22). Routed with no router violation, the layout
+passes every sign-off check but setup, electrical and clocks among them
+(SIGNOFF OPEN). Setup at the slow corner misses by 0.18 ns at 13
+endpoints. The own clock report and utilization checks fail as well.
+The open items are listed below the table, and each failure stands in
+`signoff/pending`. No single `make signoff` from a clean checkout of
+the current flow has run yet. Release 1.0 is commit db5d927, built by
+run r16 (section Release 1.0), which missed setup by 1.00 ns and also
+failed electrical and clocks.
 
 ## Targets and results
 
@@ -41,13 +45,13 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.31 ns, 19 endpoints, TNS -2.74 ns | r20 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.055 ns at fast | r20 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.18 to 0.31 ns ahead of the mean register arrival at slow at the clock tree stage (r18); 0.060 to 0.318 ns on the extracted layout, two pins under 0.10 ns | r20 clock report |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.18 ns, 13 endpoints, TNS -1.07 ns | r22 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.091 ns at fast | r22 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.152 to 0.379 ns ahead of the mean register arrival at slow and 0.050 to 0.176 ns at fast, on the extracted layout | r22 clock report |
 | input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r18 sign-off |
 | output stream | 3.6 ns outside the block | met; port registers within 0.457 ns of the mean clock arrival at slow (limit 0.5) | r18 sign-off |
 | modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r18 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r20 own checks |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r22 own checks |
 | outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r18 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r18 |
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.056% on VDD, at the workload's 81.7 mW | r18 sign-off |
@@ -57,36 +61,34 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r18 sign-off (rtl) |
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r18 sign-off |
 | size | about 34,000 cells | 69,468 placed cells with FFT_POINTS = 128 | r18 |
-| electrical | Liberty limits | slew, capacitance and fanout met | r20 sign-off |
-| clock slew | 150 ps at register clock pins, typical corner | met; worst 80 ps | r18 sign-off |
+| electrical | Liberty limits | slew, capacitance and fanout met | r22 sign-off |
+| clock slew | 150 ps at register clock pins, typical corner | met | r22 sign-off (clocks) |
 | antennas | kit rule | no net over the ratio | r18 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 54 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r20 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.4 ps on every judged figure | r20 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN with setup at slow the one open check (runs/r20.rst) | r20 |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 47 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r22 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.1 ps on every judged figure | r22 |
+| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN with setup at slow the one open check (runs/r22.rst) | r22 |
 
 ## Open items
 
-Each item is a figure of run r20 unless it names another run.
+Each item is a figure of run r22 unless it names another run.
 
-- Setup misses by up to 0.31 ns at slow, at 19 endpoints (TNS
-  -2.74 ns). Most of the worst paths end in one stage where a cell of
-  drive strength one drives a single net of 80 to 92 fF, 1.0 to 1.6 ns
-  in that stage: into the stage 3 butterfly outputs, the bank 2 select
-  registers and the parser's answer register. The bank 1 select paths
-  run through six slow stages from the readout packer instead.
-- The ECO stage improves the layout since run r20 (-0.43 to -0.31 ns).
-  In run r19 it kept a trial with 19 new hold buffers' nets unrouted,
-  which the global router had skipped and the detailed router left open
-  with no violation; sign-off's parasitics, routing and LVS checks
-  found them. The stage now makes such nets again so that they are
-  routed, and counts the nets without a wire (runs/r19.rst). Its setup
-  repair estimates the nets it changes from placement, so it read
-  -0.09 ns for a trial that routed at -0.31 ns.
-- The clock report finds the register arrivals spread over 0.815 ns at
-  slow (own budget 0.30 ns), an insertion delay of 2.65 ns (2.0 ns), and
-  two SRAM clock pins only 0.06 ns ahead of the register mean (window
-  from 0.10 ns). The repeaters on long clock wires add one or two levels
-  on the east branches only. Sign-off's own clock checks pass.
+- Setup misses by up to 0.18 ns at slow, at 13 endpoints (TNS
+  -1.07 ns): the readout's reply-places and full flags from
+  `m_axis_tready`, the bank 3 select registers and the stage 3
+  butterfly outputs. Each worst path has one stage where a cell of
+  drive strength one drives a long net, 1.0 to 1.6 ns in that stage
+  (runs/r20.rst, runs/r22.rst). The ECO's setup repair estimates the
+  nets it changes from placement and misses these.
+- The clock report finds the register arrivals spread over 0.636 ns at
+  slow (own budget 0.30 ns) and 0.342 ns at fast (0.17 ns), and an
+  insertion delay of 2.14 ns (2.0 ns). The tree now gives every
+  register the same number of buffers (8 cell levels, 14 before), and
+  the spread was 0.27 ns at the tree stage. The rest comes from routing
+  of the clock trunks, which the tree builder does not see
+  (runs/r21.rst). Sign-off's own clock checks pass.
+- The ECO stage's judgment counts fanout without antenna diodes, as
+  sign-off does, and makes again any changed net that the global router
+  skips. Both were found on kept or rejected trials (runs r19 and r21).
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A one-beat read of an FFT or bank word in the cycle after the write
