@@ -118,9 +118,23 @@ foreach net $held {
 }
 check_fanout $max_signal_fanout
 
+# Buffer the weak drivers of long nets on the extracted wires, before setup repair estimates any net again from
+# placement. Chosen after repair, a nand3_1 whose net repair had estimated again was left, and read 0.96 ns routed
+# (run r23, trial 2). Setup repair may not take the buffers out again, since it estimates their long nets from
+# placement.
+set weak [buffer_weak_drivers $weak_path_margin $weak_stage_delay $weak_buffer_cell]
+puts "eco: [llength $weak] weak drivers buffered"
+foreach inst $weak {
+  $inst setDoNotTouch 1
+}
+
 # Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
 # slow and a repair of every endpoint ran for over 15 minutes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300
+puts "eco: setup worst slack at slow after repair, estimated: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+foreach inst $weak {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Put each new cell that stands in a bank fence, or in the keep-out beside it, into that fence's group. Older
