@@ -129,12 +129,13 @@ $(REVIEW_BENCH): $(REVIEW_SOURCES)
 	  || { tail -20 $(REVIEW_WORK)/build.log; exit 1; }
 
 # Clock tree, routing and the final views
-.PHONY: cts groute route eco final gds signoff
+.PHONY: cts groute route eco eco2 final gds signoff
 HANDOFF ?= build/havre_esp
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_1_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_2_eco.odb
+eco2: $(FLOW_BUILD)/7_3_eco2.odb
 final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
@@ -142,13 +143,15 @@ cts_INPUTS := $(STAGE_COMMON) flow/scripts/cts.tcl flow/scripts/fences.tcl flow/
 groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tcl flow/scripts/congestion.tcl flow/scripts/fences.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/6_cts.odb
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
 eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_session.tcl flow/scripts/eco_extract.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
-final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_2_eco.odb
+eco2_INPUTS := $(subst 7_route.odb,7_2_eco.odb,$(eco_INPUTS))
+final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_3_eco2.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
 $(SUMS)/groute.md5: $(FLOW_BUILD)/6_cts.odb
 $(SUMS)/route.md5: $(FLOW_BUILD)/7_1_groute.odb
 $(SUMS)/eco.md5: $(FLOW_BUILD)/7_route.odb
-$(SUMS)/final.md5: $(FLOW_BUILD)/7_2_eco.odb
+$(SUMS)/eco2.md5: $(FLOW_BUILD)/7_2_eco.odb
+$(SUMS)/final.md5: $(FLOW_BUILD)/7_3_eco2.odb
 
 $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
 	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
@@ -166,8 +169,14 @@ $(FLOW_BUILD)/8_final.odb: export FINAL_VERILOG = $(FLOW_BUILD)/8_final.v
 $(FLOW_BUILD)/7_2_eco.odb: $(SUMS)/eco.md5
 	$(call run_stage,eco,$(FLOW_BUILD)/7_route.odb,$@)
 
+# A second round on the first round's database and extraction. The first round's rerouting moves paths that it
+# did not repair: an endpoint's worst path went through another of its branches in run r23.
+$(FLOW_BUILD)/7_3_eco2.odb: export ECO_NAME = eco2
+$(FLOW_BUILD)/7_3_eco2.odb: $(SUMS)/eco2.md5
+	$(call run_stage,eco,$(FLOW_BUILD)/7_2_eco.odb,$@)
+
 $(FLOW_BUILD)/8_final.odb: $(SUMS)/final.md5
-	$(call run_stage,final,$(FLOW_BUILD)/7_2_eco.odb,$@)
+	$(call run_stage,final,$(FLOW_BUILD)/7_3_eco2.odb,$@)
 
 # Hand-off files that sign-off reads
 $(HANDOFF)/synth.v: $(FLOW_BUILD)/1_synth.v

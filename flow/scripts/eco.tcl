@@ -81,12 +81,12 @@ proc changed_nets {cells_before nets_before} {
 # Time the routed wires before the ECO. Repair then estimates the nets that it changes from placement: without
 # a source it falls back to wire load models and cannot buffer (RSZ-0075), and estimate_parasitics itself would
 # replace the extracted wires.
-read_extracted $::env(STAGE_INPUT) $reports/eco_before
+read_extracted $::env(STAGE_INPUT) $reports/${::eco_prefix}_before
 est::set_parasitics_src placement
-set before [eco_figures "before the ECO" $reports/eco_limits_before.rpt]
-check_antennas -report_file $reports/eco_antennas_before.rpt
+set before [eco_figures "before the ECO" $reports/${::eco_prefix}_limits_before.rpt]
+check_antennas -report_file $reports/${::eco_prefix}_antennas_before.rpt
 set antenna_before [ant::antenna_violation_count]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_before_ends.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${::eco_prefix}_before_ends.rpt
 
 # The ECO's changes are judged before they are kept: the stage writes a trial database, extracts it, and keeps it
 # only if setup and hold at both corners are no worse, no limit has more violators and the routing is clean.
@@ -276,7 +276,7 @@ global_connect
 check_placement -verbose
 
 # Route in detail, and write the routed database
-set drc_count [route_detailed $reports/eco_drc.rpt]
+set drc_count [route_detailed $reports/${::eco_prefix}_drc.rpt]
 foreach net $changed {
   lappend rerouted [$net getName]
 }
@@ -286,8 +286,8 @@ write_db $trial.routed
 # Repair antennas in a session of its own, as the routing stage does. In this session the global router keeps the
 # congestion of the incremental route, and after repair_antennas the detailed router refused every guide
 # (DRT-0352 with diodes only, on r12's database).
-run_session antenna $trial.routed $trial $reports/eco_antenna.txt
-set antenna [read_result $reports/eco_antenna.txt]
+run_session antenna $trial.routed $trial $reports/${::eco_prefix}_antenna.txt
+set antenna [read_result $reports/${::eco_prefix}_antenna.txt]
 if {[dict get $antenna rounds] > 0} {
   set drc_count [dict get $antenna drc_count]
 }
@@ -296,8 +296,8 @@ set diodes [dict get $antenna diodes]
 puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna ratio, $diodes diodes added"
 
 # Time the written wires after the ECO, in a session that reads the trial database
-run_session judge $trial $reports/eco_after $reports/eco_after.txt
-set after [read_result $reports/eco_after.txt]
+run_session judge $trial $reports/${::eco_prefix}_after $reports/${::eco_prefix}_after.txt
+set after [read_result $reports/${::eco_prefix}_after.txt]
 
 } message]} {
   puts "eco: ERROR $message"
@@ -364,7 +364,7 @@ file delete -force $trial.routed
 puts "eco: ECO $verdict"
 
 # Write the before-and-after table
-set channel [open $reports/eco.rpt w]
+set channel [open $reports/$::eco_prefix.rpt w]
 puts $channel [format "%-36s %10s %10s" figure before after]
 dict for {name value} $before {
   puts $channel [format "%-36s %10s %10s" $name $value [dict get $after $name]]
@@ -380,5 +380,5 @@ puts $channel [format "%-36s %10s %10s" "routing violations" "" $drc_count]
 puts $channel [format "%-36s %10s %10s" "nets over the antenna ratio" $antenna_before $antenna_nets]
 puts $channel "ECO $verdict"
 close $channel
-puts "eco: table in $reports/eco.rpt"
-puts [exec cat $reports/eco.rpt]
+puts "eco: table in $reports/$::eco_prefix.rpt"
+puts [exec cat $reports/$::eco_prefix.rpt]

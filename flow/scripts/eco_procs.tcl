@@ -1,5 +1,8 @@
 # Procedures that the ECO stage and its sessions share
 
+# The round's name, which starts its reports' names: eco for the first round, eco2 for the second
+set eco_prefix [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+
 # Extract a written database in a session of its own and read it at both corners. Extraction drops the
 # router's patch shapes from every wire, so it never runs on the database that this stage writes.
 proc read_extracted {database prefix} {

@@ -32,7 +32,7 @@ switch -- $::env(ECO_TASK) {
     set diodes_before [diode_count]
     set drc_count 0
     set rounds 0
-    check_antennas -report_file $reports/eco_antennas.rpt
+    check_antennas -report_file $reports/${::eco_prefix}_antennas.rpt
     for {set round 1} {$round <= $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
       puts "eco: antenna round $round, [ant::antenna_violation_count] nets"
       remove_fillers
@@ -40,9 +40,9 @@ switch -- $::env(ECO_TASK) {
         -ratio_margin $antenna_ratio_margin
       filler_placement $fill_cells
       global_connect
-      set drc_count [route_detailed $reports/eco_drc.rpt]
+      set drc_count [route_detailed $reports/${::eco_prefix}_drc.rpt]
       incr rounds
-      check_antennas -report_file $reports/eco_antennas.rpt
+      check_antennas -report_file $reports/${::eco_prefix}_antennas.rpt
     }
     write_db $::env(STAGE_OUTPUT)
     write_result $::env(ECO_RESULT) [dict create rounds $rounds drc_count $drc_count \
@@ -50,10 +50,10 @@ switch -- $::env(ECO_TASK) {
   }
   judge {
     read_extracted $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_after_ends.rpt
-    report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $reports/eco_after_setup.rpt
-    report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/eco_after_hold.rpt
-    write_result $::env(ECO_RESULT) [eco_figures "after the ECO" $reports/eco_limits_after.rpt]
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/${::eco_prefix}_after_ends.rpt
+    report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $reports/${::eco_prefix}_after_setup.rpt
+    report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/${::eco_prefix}_after_hold.rpt
+    write_result $::env(ECO_RESULT) [eco_figures "after the ECO" $reports/${::eco_prefix}_limits_after.rpt]
   }
   default {
     error "eco: unknown task $::env(ECO_TASK)"
