@@ -122,7 +122,7 @@ check_fanout $max_signal_fanout
 # placement. Chosen after repair, a nand3_1 whose net repair had estimated again was left, and read 0.96 ns routed
 # (run r23, trial 2). Setup repair may not take the buffers out again, since it estimates their long nets from
 # placement.
-set weak [buffer_weak_drivers $weak_path_margin $weak_stage_delay $weak_buffer_cell]
+set weak [buffer_weak_drivers $weak_path_margin $weak_slew $weak_buffer_cell]
 puts "eco: [llength $weak] weak drivers buffered"
 foreach inst $weak {
   $inst setDoNotTouch 1

@@ -194,61 +194,48 @@ proc write_result {path figures} {
   file rename -force $path.new $path
 }
 
-# Drivers of drive strength one whose stage on a path short of the setup margin takes longer than a limit. Up to
-# ten paths an endpoint are read, since the ECO's rerouting moved the worst path of an endpoint to another of its
-# paths (an a221oi_1 at 1.04 ns in trial 1 of run r23).
-# Each such cell (nand3_1, nand4_1, a22oi_1 and a221oi_1, which the kit offers in no larger size) drove one
-# long net at 1.0 to 1.7 ns in run r22, and setup repair, estimating the nets that it changes from placement,
-# left them. The path's pins are read before any arrival is asked for, since a timing query frees the paths.
-proc weak_drivers {margin min_delay} {
-  set paths {}
+# Drivers of drive strength one on paths short of the setup margin whose output slew shows a long net. Each such
+# cell (nand3_1, nand4_1, a22oi_1 and a221oi_1, which the kit offers in no larger size) drove one long net at
+# 1.0 to 1.7 ns in run r22, and setup repair, estimating the nets that it changes from placement, left them. The
+# slew is the test, since an arrival difference across the cell also counts a later input: an xor2_1 driving
+# 13 fF was buffered on that count and lost 0.3 ns (run r23, trial 3). Up to ten paths an endpoint are read,
+# since rerouting moved an endpoint's worst path to another of its branches (trial 1). The paths' pins are read
+# before any slew is asked for, since a timing query frees the paths.
+proc weak_drivers {margin min_slew} {
+  set names {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 10 \
       -unique_paths_to_endpoint -slack_max $margin] {
-    set pins {}
-    foreach pin [lreverse [[$path_end path] pins]] {
-      lappend pins [list [$pin is_top_level_port] [get_full_name $pin]]
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+        lappend names [get_full_name $pin]
+      }
     }
-    lappend paths $pins
   }
   set drivers {}
-  foreach pins $paths {
-    set previous ""
-    foreach item $pins {
-      lassign $item port name
-      if {$port} {
-        # A port has no arrival property; the input buffer after it is the first stage judged
-        set previous ""
-        continue
-      }
-      set pin [get_pins $name]
-      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      if {$previous ne "" && [sta::pin_direction $pin] eq "output"} {
-        set iterm [sta::sta_to_db_pin $pin]
-        set master [[$iterm getInst] getMaster]
-        set net [$iterm getNet]
-        # Delay cells are left alone: their delay is their own, not their load's
-        if {[regexp {^sg13g2_.*_1$} [$master getName]] && ![string match sg13g2_dly* [$master getName]]
-            && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]
-            && $arrival - $previous > $min_delay && $iterm ni $drivers} {
-          lappend drivers $iterm
-        }
-      }
-      set previous $arrival
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    set net [$iterm getNet]
+    # Delay cells are left alone: their delay is their own, not their load's
+    if {[regexp {^sg13g2_.*_1$} [$master getName]] && ![string match sg13g2_dly* [$master getName]]
+        && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch] && [get_property $pin slew_max] > $min_slew} {
+      lappend drivers $iterm
     }
   }
   return $drivers
 }
 
-# Paths within this margin of failing, stages slower than this, and the buffer put beside their drivers. The
-# margin covers the gap between the ECO's estimate after repair and sign-off's extraction: -0.134 against
-# -0.179 ns in run r22.
+# Paths within this margin of failing, the output slew that marks a long net, and the buffer put beside the
+# drivers. The margin covers the gap between the ECO's estimate after repair and sign-off's extraction: -0.134
+# against -0.179 ns in run r22.
 set weak_path_margin 0.3
-set weak_stage_delay 0.5
+set weak_slew 0.6
 set weak_buffer_cell sg13g2_buf_4
 
 # Put a buffer beside each such driver, so that the buffer drives the long net, and list the buffers
-proc buffer_weak_drivers {margin min_delay buffer_cell} {
-  set drivers [weak_drivers $margin $min_delay]
+proc buffer_weak_drivers {margin min_slew buffer_cell} {
+  set drivers [weak_drivers $margin $min_slew]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   set buffers {}
