@@ -170,8 +170,10 @@ $(FLOW_BUILD)/7_2_eco.odb: $(SUMS)/eco.md5
 	$(call run_stage,eco,$(FLOW_BUILD)/7_route.odb,$@)
 
 # A second round on the first round's database and extraction. The first round's rerouting moves paths that it
-# did not repair: an endpoint's worst path went through another of its branches in run r23.
-$(FLOW_BUILD)/7_3_eco2.odb: export ECO_NAME = eco2
+# did not repair: an endpoint's worst path went through another of its branches in run r23. The round's name is
+# private, since a target's variables otherwise reach its prerequisites, and the first round then wrote its
+# reports under the second round's name (run r23).
+$(FLOW_BUILD)/7_3_eco2.odb: private export ECO_NAME = eco2
 $(FLOW_BUILD)/7_3_eco2.odb: $(SUMS)/eco2.md5
 	$(call run_stage,eco,$(FLOW_BUILD)/7_2_eco.odb,$@)
 
