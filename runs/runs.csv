@@ -40,3 +40,9 @@ r21b,2026-12-27,4b7985e with clock tree trial t2 (the tree of f18c1f9; r19 place
 r21,2026-12-27,f18c1f9 (r19 clone; clock tree and later stages run again),sign-off stopped after the checks to IR drop (ECO rejected for one more fanout pin; electrical fails on two slew pins),-0.665,-4.839,0.003,0,not run,2823961
 r21c,2026-12-27,740154f (r21 clone; ECO run again with setup repair keeping every buffer),routed ECO trial (rejected: one more fanout pin from antenna diodes),-0.329,-1.1,0.092,0,not run,2823961
 r22,2026-12-27,77eb9ed (r21 clone; ECO and later stages run again),sign-off of the routed layout (SIGNOFF OPEN: setup at slow only),-0.179,-1.074,0.091,0,0,2823961
+r23p,2026-12-27,79f9ab0 (clean checkout; make signoff),stopped in the ECO (every database to the routed one equal to run r21's),-0.665,-4.839,0.003,0,not run,2823961
+r23a,2026-12-27,de76ab2 draft (weak drivers chosen after repair; r23p routed database; 3 threads),routed ECO trial (kept),-0.156,-0.3,0.092,0,0,2823961
+r23b,2026-12-27,de76ab2 draft with ten paths an endpoint (r23p routed database; 12 threads),routed ECO trial (kept),-0.163,-0.4,0.091,0,0,2823961
+r23c,2026-12-27,71e34e0 (weak drivers chosen before repair; r23p routed database; 3 threads),routed ECO round 1 trial (kept),-0.244,-0.6,0.091,0,0,2823961
+r23e,2026-12-27,4e213a5 (branch clock-tree-srams; r21 placed database; 3 threads),global routing after repair (clock tree trial),-0.16,-0.61,0.10,0,not run,2823961
+r23,2026-12-27,71e34e0 and 2b5308d (clean checkout; make signoff; sign-off run again at 4209028),sign-off of the routed layout (SIGNOFF PASS),0.078,0.000,0.098,0,0,2823961

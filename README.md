@@ -9,9 +9,9 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Placed cells by unit, run r22](doc/images/havre_esp_units.png)
+![Placed cells by unit, run r23](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of run r22 with its
+The picture shows the routed block of run r23 with its
 cells coloured by unit, drawn from the final DEF by
 `scripts/unit_picture.py` (`make unit-picture`): the two FFT delay lines
 and the slice table in a row along the north edge, the reference table
@@ -19,23 +19,26 @@ in the south-west corner, and the four accumulator banks back to back in
 two islands east of the centre, each bank's datapath on its own pin
 edge. The FFT (teal) fills most of the core; the readout (pink) sits
 between the islands and the output stream pins, and the mixer under the
-first delay line. The global routing congestion map in
-doc/images/havre_esp_congestion.png is run r21's, whose global and
-detailed routing run r22 took over (mean 72.8%, no cell over 100%). The
-records are runs/r21.rst and runs/r22.rst.
+first delay line. The global routing congestion map of run r23 is
+doc/images/havre_esp_congestion.png (mean 72.8%, no cell over 100%),
+and the record is runs/r23.rst.
 
-The block is **not signed off**. The latest sign-off, run r22, read the
-layout that `make signoff` built from a clean checkout in run r19, with
-the clock tree and every stage after it run again for the flow of commit
-77eb9ed (runs r21 and r22). Routed with no router violation, the layout
-passes every sign-off check but setup, electrical and clocks among them
-(SIGNOFF OPEN). Setup at the slow corner misses by 0.18 ns at 13
-endpoints. The own clock report and utilization checks fail as well.
-The open items are listed below the table, and each failure stands in
-`signoff/pending`. No single `make signoff` from a clean checkout of
-the current flow has run yet. Release 1.0 is commit db5d927, built by
-run r16 (section Release 1.0), which missed setup by 1.00 ns and also
-failed electrical and clocks.
+The block is **signed off**. In run r23, `make signoff` rebuilt every
+stage from synthesis to GDS from a clean checkout, the two ECO rounds
+included. Its sign-off step found setup met and failed the slack check
+only because the pending row for setup slack no longer had anything
+under it, so that step was stopped. With the row removed (commit
+4209028), the sign-off run on the same databases ended in SIGNOFF PASS:
+29 checks passed, among them setup and hold at both corners in
+both modes (setup +0.078 ns at slow, hold +0.098 ns at fast), electrical,
+clocks, rtl, DRC with no marker and LVS. The own scan shift, four-state
+and TopMetal2 checks pass, and the hand-off views pass their read-in
+check. Two own checks still fail: the clock report (register skew
+0.629 ns at slow against 0.30 ns, insertion 2.134 ns against 2.0 ns) and
+utilization (53.38% against 52%). They are listed below the table and in
+`signoff/pending`, with review row L2. Release 1.0 is commit db5d927,
+built by run r16 (section Release 1.0), which missed setup by 1.00 ns
+and also failed electrical and clocks.
 
 ## Targets and results
 
@@ -45,13 +48,13 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | worst setup slack -0.18 ns, 13 endpoints, TNS -1.07 ns | r22 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.091 ns at fast | r22 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.152 to 0.379 ns ahead of the mean register arrival at slow and 0.050 to 0.176 ns at fast, on the extracted layout | r22 clock report |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | met; worst setup slack +0.078 ns | r23 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.098 ns at fast | r23 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.156 to 0.383 ns ahead of the mean register arrival at slow and 0.051 to 0.178 ns at fast, on the extracted layout | r23 clock report |
 | input stream | 2.9 ns outside the block | met; setup at the input registers not among the misses | r18 sign-off |
 | output stream | 3.6 ns outside the block | met; port registers within 0.457 ns of the mean clock arrival at slow (limit 0.5) | r18 sign-off |
 | modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r18 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r22 own checks |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r23 own checks |
 | outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.38% after the two later RTL changes | r18 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r18 |
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.056% on VDD, at the workload's 81.7 mW | r18 sign-off |
@@ -61,34 +64,34 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 20,000 random cycles | r18 sign-off (rtl) |
 | coverage and mutants | 90% lines and branches | 99.5% lines, 99.2% branches; 30 of 30 and 19 of 20 mutants caught | r18 sign-off |
 | size | about 34,000 cells | 69,468 placed cells with FFT_POINTS = 128 | r18 |
-| electrical | Liberty limits | slew, capacitance and fanout met | r22 sign-off |
-| clock slew | 150 ps at register clock pins, typical corner | met | r22 sign-off (clocks) |
+| electrical | Liberty limits | slew, capacitance and fanout met | r23 sign-off |
+| clock slew | 150 ps at register clock pins, typical corner | met | r23 sign-off (clocks) |
 | antennas | kit rule | no net over the ratio | r18 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 47 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r22 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.1 ps on every judged figure | r22 |
-| sign-off | SIGNOFF PASS at every corner and mode | not reached: SIGNOFF OPEN with setup at slow the one open check (runs/r22.rst) | r22 |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 45 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r23 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.0 ps on every judged figure | r23 |
+| sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 29 checks (runs/r23.rst) | r23 |
 
 ## Open items
 
-Each item is a figure of run r22 unless it names another run.
+Each item is a figure of run r23 unless it names another run.
 
-- Setup misses by up to 0.18 ns at slow, at 13 endpoints (TNS
-  -1.07 ns): the readout's reply-places and full flags from
-  `m_axis_tready`, the bank 3 select registers and the stage 3
-  butterfly outputs. Each worst path has one stage where a cell of
-  drive strength one drives a long net, 1.0 to 1.6 ns in that stage
-  (runs/r20.rst, runs/r22.rst). The ECO's setup repair estimates the
-  nets it changes from placement and misses these.
-- The clock report finds the register arrivals spread over 0.636 ns at
-  slow (own budget 0.30 ns) and 0.342 ns at fast (0.17 ns), and an
-  insertion delay of 2.14 ns (2.0 ns). The tree now gives every
-  register the same number of buffers (8 cell levels, 14 before), and
-  the spread was 0.27 ns at the tree stage. The rest comes from routing
-  of the clock trunks, which the tree builder does not see
-  (runs/r21.rst). Sign-off's own clock checks pass.
-- The ECO stage's judgment counts fanout without antenna diodes, as
-  sign-off does, and makes again any changed net that the global router
-  skips. Both were found on kept or rejected trials (runs r19 and r21).
+- The clock report finds the register arrivals spread over 0.629 ns at
+  slow (own budget 0.30 ns) and 0.338 ns at fast (0.17 ns), and an
+  insertion delay of 2.134 ns (2.0 ns). Every register has the same
+  number of buffers above it (8 cell levels), and the spread was
+  0.27 ns at the tree stage. On run r22's layout, which has the same
+  tree, the late tail is the 626 registers below 16 free-tree clock nets that the router takes round the bank SRAMs,
+  at 1.6 to 2.9 times their placement estimate. A trial tree that moves
+  those buffers beyond the SRAMs (branch clock-tree-srams, run r23e)
+  gave 0.442 ns and 2.092 ns at global routing, but moved bank 0's SRAM
+  lead under its minimum and raised TNS; it is not merged. Sign-off's
+  own clock checks pass.
+- The ECO's estimate after repair read +0.011 ns in its first round and
+  -0.092 ns once extracted, because every round routes about 1,500
+  untouched nets again (those with off-grid pin access) and estimates
+  the changed nets from placement. The second round closed the gap in
+  this run; a layout that needs more than two rounds would not be
+  closed.
 - The starting utilization of the frozen outline is 53.38% after the two
   RTL changes since the freeze, against 52%.
 - A one-beat read of an FFT or bank word in the cycle after the write
@@ -179,7 +182,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make check` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage; each saves a database under build/flow |
-| `make eco` | a repair round on the routed database, from its own extraction, with the changed nets routed again and antenna rounds in a session of their own; it keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads its output (run r14) |
+| `make eco`, `make eco2` | two repair rounds on the routed database, each from its own extraction: weak drivers of long nets on near-critical paths get a buffer, then setup and hold repair, with the changed nets routed again and antenna rounds in a session of their own. Each round keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads the second round's output (runs r14, r23) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, one SDC for each mode and the pin table) under build/havre_esp/views |
 | `make handoff-check` | reads every view in fresh sessions as the chip would and compares the Liberty models with flat timing |
 | `make unit-picture`, `make congestion-picture` | the placed cells by unit and the global routing congestion map, as in doc/images |
@@ -190,13 +193,12 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make review-cases` | builds the testbench with Verilator and runs the cases that the RTL still fails (run `memtest_end`, review row L2), after checking that each matches the model's output; it exits non-zero while one fails |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
-In run r18, `make signoff` rebuilt every stage from a clean checkout on
-12 threads and went on to the sign-off in one command: synthesis to
-placement took 14 minutes, the clock tree 4, global routing with its
-repairs 7, detailed routing with two antenna rounds 56, the ECO stage 36
-and the final views under 1. The sign-off run then took 77 minutes,
-with DRC ending last, and the own checks, views and read-in check 13
-more, 3 hours 28 minutes in all.
+In run r23, `make signoff` rebuilt every stage from a clean checkout on
+12 threads: synthesis to placement took 11 minutes, the clock tree 4,
+global routing with its repairs 5, detailed routing with its antenna
+rounds 38, the two ECO rounds 15 and 10, and the final views and GDS 1.
+The sign-off run then took 46 minutes, with DRC ending last, and the own
+checks and the views with their read-in check about 10 more.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
