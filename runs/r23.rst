@@ -199,6 +199,23 @@ Against run r22
    register skew, slow / fast (ns)          0.636 / 0.342  0.629 / 0.338
    sign-off                                 OPEN (slack)   PASS
 
+Repeat at the final commit (r24)
+--------------------------------
+
+``make signoff`` ran once more on 12 threads from a clean clone of commit
+d844135, which holds every change above, with build/ a link to an empty
+folder under /var/cache. Every database came out byte for byte the same
+as in this run, the routed, ECO and final ones included (7_3_eco2.odb,
+8_final.odb and final.def; the GDS differs only in its time stamps), and
+both ECO rounds wrote their own reports.
+Its sign-off step ended in SIGNOFF PASS with 28 checks, the lock of
+limits being not applicable in a clone without it, and DRC took 43
+minutes. Its own checks and views were run beside the sign-off on the
+same build folder, and gave the same figures as above (clock report
+skew 0.629 ns at slow, utilization 53.38%, scan, four-state, TopMetal2
+and the read-in check passing); the recipe's own repeat of them was
+stopped once the sign-off had ended.
+
 Clock tree trial at global route (r23e)
 ---------------------------------------
 

@@ -46,3 +46,4 @@ r23b,2026-12-27,de76ab2 draft with ten paths an endpoint (r23p routed database; 
 r23c,2026-12-27,71e34e0 (weak drivers chosen before repair; r23p routed database; 3 threads),routed ECO round 1 trial (kept),-0.244,-0.6,0.091,0,0,2823961
 r23e,2026-12-27,4e213a5 (branch clock-tree-srams; r21 placed database; 3 threads),global routing after repair (clock tree trial),-0.16,-0.61,0.10,0,not run,2823961
 r23,2026-12-27,71e34e0 and 2b5308d (clean checkout; make signoff; sign-off run again at 4209028),sign-off of the routed layout (SIGNOFF PASS),0.078,0.000,0.098,0,0,2823961
+r24,2026-12-27,d844135 (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF PASS; every database equal to run r23's),0.078,0.000,0.098,0,0,2823961

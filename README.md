@@ -33,7 +33,10 @@ under it, so that step was stopped. With the row removed (commit
 both modes (setup +0.078 ns at slow, hold +0.098 ns at fast), electrical,
 clocks, rtl, DRC with no marker and LVS. The own scan shift, four-state
 and TopMetal2 checks pass, and the hand-off views pass their read-in
-check. Two own checks still fail: the clock report (register skew
+check. A second `make signoff` from a clean checkout of commit d844135
+(run r24) rebuilt the same databases byte for byte (the GDS but for its
+time stamps) and ended in SIGNOFF
+PASS in one command. Two own checks still fail: the clock report (register skew
 0.629 ns at slow against 0.30 ns, insertion 2.134 ns against 2.0 ns) and
 utilization (53.38% against 52%). They are listed below the table and in
 `signoff/pending`, with review row L2. Release 1.0 is commit db5d927,
@@ -69,7 +72,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | antennas | kit rule | no net over the ratio | r18 sign-off |
 | DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 45 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r23 sign-off |
 | hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 1.0 ps on every judged figure | r23 |
-| sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 29 checks (runs/r23.rst) | r23 |
+| sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 29 checks; 28 in the one-command repeat, where the lock is not beside the clone (runs/r23.rst) | r23, r24 |
 
 ## Open items
 
