@@ -115,6 +115,8 @@ module esp_parser #(
   logic        write_refused;
   logic        register_write;
   logic        register_store;
+  logic        memtest_ending;
+  logic        memtest_open;
   logic        echo_start;
 
   logic [2:0]  reserved;
@@ -166,8 +168,12 @@ module esp_parser #(
   assign queue_full  = reserved == 3'd4;
 
   // Refuse by target
-  assign read_refused  = word_target > 4'd8 || (word_target > 4'd2 && !memtest_active);
-  assign write_refused = cfg_target > 4'd8 || (cfg_target > 4'd2 && !memtest_active);
+  // A write that clears MEMTEST is stored a cycle after its decode, and memtest_active falls a cycle after that.
+  // A packet decoded in the store cycle sees the test as that write leaves it, ended.
+  assign memtest_ending = register_store && cfg_addr == ADDRESS_CONTROL && !cfg_wdata[0];
+  assign memtest_open   = memtest_active && !memtest_ending;
+  assign read_refused   = word_target > 4'd8 || (word_target > 4'd2 && !memtest_open);
+  assign write_refused  = cfg_target > 4'd8 || (cfg_target > 4'd2 && !memtest_open);
 
   // Decode packets
   always_comb begin
@@ -535,7 +541,7 @@ module esp_parser #(
       if (memtest_grant) begin
         memtest_active <= 1'b1;
       end
-      if (register_store && cfg_addr == ADDRESS_CONTROL && !cfg_wdata[0] && memtest_active) begin
+      if (memtest_ending && memtest_active) begin
         memtest_active <= 1'b0;
         clear_start    <= 1'b1;
         clear_pending  <= 1'b1;

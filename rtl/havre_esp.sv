@@ -21,6 +21,9 @@ module havre_esp #(
   localparam int POS_BITS = $clog2(FFT_POINTS);
 
   logic        core_rst_n;
+  logic        in_ready;
+  logic        out_valid;
+  logic        out_last;
 
   logic        smp_valid;
   logic        smp_first;
@@ -135,7 +138,7 @@ module havre_esp #(
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (s_axis_tready),
+    .s_axis_tready  (in_ready),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_i          (smp_i),
@@ -355,9 +358,15 @@ module havre_esp #(
     .rep_release   (rep_release),
     .readout_busy  (readout_busy),
     .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (out_valid),
+    .m_axis_tlast  (out_last),
     .m_axis_tready (m_axis_tready)
   );
+
+  // The stream handshake falls with rst_n itself, at a time that the SDC bounds after a clk_core edge, so that the
+  // receiver and the formatter see it on a clock edge while the asynchronous clears behind it settle
+  assign s_axis_tready = in_ready & rst_n;
+  assign m_axis_tvalid = out_valid & rst_n;
+  assign m_axis_tlast  = out_last & rst_n;
 
 endmodule
