@@ -56,6 +56,7 @@
       "+test=backpressure",
       "+test=errors",
       "+test=memtest",
+      "+test=memtest_end",
       "+test=flush",
       "+test=queue"
     ],
