@@ -97,7 +97,7 @@ clean-flow:
 # database
 CI_BUILD ?= build/ci
 .PHONY: check model-tests function-checks early-checks
-check: model-tests function-checks check-floorplan early-checks
+check: model-tests function-checks check-floorplan early-checks reset-ports-placed
 
 model-tests:
 	python3 -m pytest -q tests
@@ -107,6 +107,11 @@ function-checks:
 
 early-checks: $(FLOW_BUILD)/5_place.odb
 	signoff run signoff/havre_esp.toml --early $(FLOW_BUILD)/5_place.odb --out $(CI_BUILD)/early
+
+# The fall of rst_n at the stream handshake on the placed database, with ideal clocks
+.PHONY: reset-ports-placed
+reset-ports-placed: $(FLOW_BUILD)/5_place.odb
+	$(MAKE) reset-ports RESET_DB=$(FLOW_BUILD)/5_place.odb RESET_IDEAL_CLOCKS=1 CLOCK_SPEF_DIR=
 
 # Review cases that the RTL still fails, outside CI and the sign-off bench
 REVIEW_RUNS ?= memtest_end

@@ -40,10 +40,14 @@ set_input_delay {*}$outside -max 0.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_mode scan_en}]
 
 # Reset
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+# While clk_core runs, rst_n falls at most 1.5 ns after a clk_core edge, as from a register of the chip (interface,
+# Reset). Its fall reaches s_axis_tready, m_axis_tvalid and m_axis_tlast through one gate each and is timed to them
+# against their output budgets, so that the neighbors see the handshake fall before their next edge.
+set_input_delay {*}$outside -max 1.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# Bound rst_n to one period, because it asserts asynchronously and u_reset_sync times its release.
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n]
+# Bound rst_n to one period at the reset synchronizer, because it asserts asynchronously and u_reset_sync times its
+# release. In this mode the pin reaches no other clear.
+set_max_delay -ignore_clock_latency 7.27 -from [get_ports rst_n] -to [all_registers -async_pins]
 # Keep removal on rst_n. The synchronizer makes it needless in this mode, but the same pin reaches the synchronizer's
 # flip-flops in shift mode, where it is timed against clk_shift, and the flow repairs hold in this mode only.

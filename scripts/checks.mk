@@ -12,7 +12,7 @@ TM2_GDS ?= build/flow/6_final.gds
 UTIL_FLOORPLAN_DB ?= build/flow/2_floorplan.odb
 UTIL_PLACED_DB ?= build/flow/5_place.odb
 
-OWN_CHECKS := scan-sim four-state clock-report tm2 utilization
+OWN_CHECKS := scan-sim four-state clock-report reset-ports tm2 utilization
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -35,6 +35,24 @@ clock-report:
 	  fi; \
 	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner \
 	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The fall of rst_n at the stream handshake, one session for each corner, on the sign-off run's parasitics if given
+RESET_DB ?= $(CLOCK_DB)
+RESET_SDC ?= constraints/havre_esp_func.sdc
+RESET_IDEAL_CLOCKS ?= 0
+reset-ports:
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=""; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	    [ -n "$$spef" ] || { echo "reset-ports: no $$corner SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	  fi; \
+	  RESET_DB=$(RESET_DB) RESET_SDC=$(RESET_SDC) RESET_SPEF=$$spef RESET_CORNER=$$corner \
+	    RESET_IDEAL_CLOCKS=$(RESET_IDEAL_CLOCKS) \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/reset_ports.tcl || status=1; \
 	done; \
 	exit $$status
 

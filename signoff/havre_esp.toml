@@ -69,6 +69,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 
+# the chip launches the fall of the reset from a clk_core register while the neighbors run
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
 # the tester drives the reset with the scan pins' budget while shifting
 [[timing.port]]
 name = "rst_n"
