@@ -16,6 +16,9 @@ module havre_esp_tb;
   localparam int QUIET_CYCLES = 600;
   localparam int STEADY_SKIP = 4;
 
+  // rst_n falls this long after a rising clk_core edge, the latest that the interface allows while the clock runs
+  localparam real RESET_FALL_NS = 1.5;
+
   // A first sample accepted in the cycle after the header's last beat is
   // loaded into the mixer's output register 8 cycles later. The delay line
   // is fixed, so a later sample is mixed as many cycles after its own beat.
@@ -89,6 +92,7 @@ module havre_esp_tb;
   string       test_name;
   string       case_dir;
   real         period_ns;
+  real         reset_fall_ns;
   int          cycle;
   int          watchdog_limit;
   phase_t      phase;
@@ -101,6 +105,8 @@ module havre_esp_tb;
   logic        started;
   logic        input_open;
   int          resets;
+  logic        reset_edge_pending;
+  int          traffic_resets;
 
   // input monitor
   input_state_t input_state;
@@ -294,11 +300,22 @@ module havre_esp_tb;
     m_axis_tready = 1'b1;
   endtask
 
+  // Offer the first beat after a reset line, as the receiver holds it until the input opens.
+  task automatic offer_next_beat(input int line);
+    drive_idle();
+    if (line < stim_end && stim[line][63:60] == 4'd0) begin
+      s_axis_tdata = stim[line][31:0];
+      s_axis_tvalid = stim[line][34];
+      s_axis_tlast = stim[line][33];
+    end
+  endtask
+
   // Lower rst_n and restart the reset bookkeeping of both monitors.
   task automatic begin_reset(input int length);
     rst_n = 1'b0;
     reset_left = length;
     resets++;
+    reset_edge_pending = 1'b1;
     started = 1'b1;
     input_open = 1'b0;
     input_state = INPUT_DROP;
@@ -318,7 +335,7 @@ module havre_esp_tb;
   task automatic drive_cycle();
     logic [63:0] word;
 
-    // hold and release reset
+    // hold and release reset, with the offered beat held
     if (phase == PHASE_RESET) begin
       reset_left--;
       if (reset_left == 0) begin
@@ -326,7 +343,7 @@ module havre_esp_tb;
         release_cycle = cycle;
         phase = PHASE_OPEN;
       end
-      drive_idle();
+      m_axis_tready = 1'b1;
       return;
     end
 
@@ -336,7 +353,7 @@ module havre_esp_tb;
         if (cycle - release_cycle > OPEN_LIMIT) begin
           fail($sformatf("s_axis_tready still low %0d cycles after reset %0d was released", OPEN_LIMIT, resets));
         end
-        drive_idle();
+        m_axis_tready = 1'b1;
         return;
       end
       if (cycle - release_cycle < CLEAR_CYCLES) begin
@@ -366,7 +383,7 @@ module havre_esp_tb;
         line_index++;
       end
       4'd1: begin
-        drive_idle();
+        offer_next_beat(line_index + 1);
         begin_reset(int'(word[15:0]));
         phase = PHASE_RESET;
         line_index++;
@@ -522,10 +539,11 @@ module havre_esp_tb;
     end
     in_reset = !rst_n || (cycle - release_cycle <= SYNC_CYCLES);
 
-    // s_axis_tready through reset and clear
+    // handshake outputs through reset and clear
     if (!rst_n) begin
-      if (s_axis_tready) begin
-        fail("s_axis_tready high while rst_n is low");
+      if (s_axis_tready || m_axis_tvalid || m_axis_tlast) begin
+        fail($sformatf("handshake high while rst_n is low: s_axis_tready %0b, m_axis_tvalid %0b, m_axis_tlast %0b",
+                       s_axis_tready, m_axis_tvalid, m_axis_tlast));
       end
     end else if (input_open && !s_axis_tready) begin
       if (s_axis_tvalid) begin
@@ -609,6 +627,23 @@ module havre_esp_tb;
     end
   endtask
 
+  // Judge the handshake at the first rising edge after rst_n fell, where the neighbors sample it.
+  task automatic check_reset_edge();
+    reset_edge_pending = 1'b0;
+    @(posedge clk_core);
+    if (s_axis_tready || m_axis_tvalid || m_axis_tlast) begin
+      fail($sformatf({"reset %0d: handshake high at the first edge after rst_n fell: s_axis_tready %0b, ",
+                      "m_axis_tvalid %0b, m_axis_tlast %0b, transfer in %0b, out %0b"},
+                     resets, s_axis_tready, m_axis_tvalid, m_axis_tlast,
+                     s_axis_tvalid && s_axis_tready, m_axis_tvalid && m_axis_tready));
+    end
+    if (s_axis_tvalid && m_axis_tready && opening_prefix > 0) begin
+      traffic_resets++;
+    end
+    $display("reset %0d: handshake low at the first edge after the fall, input beat offered %0b, output ready %0b",
+             resets, s_axis_tvalid, m_axis_tready);
+  endtask
+
   task automatic report_figures();
     int spaced;
     real echo_cycles;
@@ -648,6 +683,8 @@ module havre_esp_tb;
     started = 1'b0;
     input_open = 1'b0;
     resets = 0;
+    reset_edge_pending = 1'b0;
+    traffic_resets = 0;
     input_state = INPUT_DROP;
     echoes = 0;
     echo_first_cycle = 0;
@@ -705,16 +742,27 @@ module havre_esp_tb;
     rst_n = 1'b0;
     repeat (2) @(negedge clk_core);
     rst_n = 1'b1;
-    repeat (3) @(negedge clk_core);
-    drive_cycle();
+    repeat (2) @(negedge clk_core);
+    reset_fall_ns = period_ns / 4.0 < RESET_FALL_NS ? period_ns / 4.0 : RESET_FALL_NS;
+    cycle = -1;
 
     // cycle loop
     forever begin
+      // Lower rst_n after the rising edge ahead of a reset line, while the last line's beats are still out.
+      if (phase == PHASE_PLAY && stim[line_index][63:60] == 4'd1) begin
+        @(posedge clk_core);
+        #(reset_fall_ns);
+        rst_n = 1'b0;
+      end
+
       @(negedge clk_core);
       cycle++;
       drive_cycle();
       #(period_ns / 4.0);
       sample_cycle();
+      if (reset_edge_pending) begin
+        check_reset_edge();
+      end
 
       // drain the output
       if (phase == PHASE_DRAIN) begin
@@ -742,6 +790,10 @@ module havre_esp_tb;
              reply_count, readout_count, noops, joined, superseded);
     if (reply_count > 0) begin
       $display("summary: every reply inside its latency bound, %0d cycles to spare at the least", reply_margin_min);
+    end
+    $display("summary: %0d resets fell with an input beat offered and an output packet part-sent", traffic_resets);
+    if (test_name == "reset" && traffic_resets == 0) begin
+      fail("no reset fell with an input beat offered and an output packet part-sent");
     end
     if (test_name == "workload") begin
       report_figures();

@@ -26,10 +26,10 @@ GENERATOR = "tests/gen_cases.py"
 POINTS = 128
 PERIOD = POINTS + 8
 PHASE_MASK = (1 << 24) - 1
-RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush", "queue"]
+RUNS = ["workload", "hazard", "reset", "backpressure", "errors", "memtest", "flush", "queue", "memtest_end"]
 
 # Review cases stay out of the sign-off bench while the RTL fails them (make review-cases runs them)
-REVIEW_RUNS = ["memtest_end"]
+REVIEW_RUNS = []
 CASES = RUNS + REVIEW_RUNS
 
 
@@ -379,7 +379,7 @@ def build_reset(builder):
 
     # Hold the output so the readout of cell 5 is cut by the next reset
     stall_start = builder.cycle
-    builder.stall(stall_start, 1200)
+    builder.stall(stall_start, 10 * PERIOD)
     builder.echo_at(cycle + 2 * PERIOD, 1, azimuth_of(6), tones=[tone(9, 600.0)])
     builder.echo_at(cycle + 3 * PERIOD, 0, 0, discard=True)
     builder.idle(190)
@@ -387,9 +387,16 @@ def build_reset(builder):
         builder.release(builder.cycle + offset, 1)
     builder.idle(60)
 
+    # Cut an echo on the input together with the readout, which takes one more beat in the last cycle
+    cut = builder.samples(0, azimuth_of(9), tones=[tone(60, 700.0)])
+    words = echo_packet(0, azimuth_of(9), cut)
+    builder.release(builder.cycle + 69, 1)
+    builder.send(words[:70])
+    remainder = words[70:]
+
     # Reset during the memory test, held longer
     builder.reset(40)
-    builder.noop()
+    builder.send(remainder)
     builder.read_register(REG_CONTROL)
     reset_tables(builder, [(0, 1)])
     builder.write_register(REG_CONTROL, 1)
@@ -846,49 +853,74 @@ def build_queue(builder):
     builder.end()
 
 
-def end_memtest_and_read(builder, first, second):
-    """Enter the memory test, then end it with reads of two stores in the two cycles after the write."""
+def end_memtest_and_read(builder, stores, gap=0, reference=True):
+    """Enter the memory test, then end it and read the stores gap idle cycles after the ending write."""
     builder.write_register(REG_CONTROL, 1)
     builder.idle(400)
     builder.read_register(REG_STATUS)
     builder.idle(30)
 
-    # Check both words inside the test
-    for target, address, data in (first, second):
+    # Check the words inside the test
+    for target, address, data in stores:
         builder.write(target, address, data)
-    for target, address, _ in (first, second):
+    for target, address, _ in stores:
         builder.read(target, address)
     builder.idle(40)
 
-    # Read back to back with the ending write
+    # Read right behind the ending write, or after gap idle cycles
     exit_cycle = builder.write_register(REG_CONTROL, 0)[1]
-    for target, address, _ in (first, second):
+    builder.idle(gap)
+    for target, address, _ in stores:
         builder.read(target, address)
 
     # Read again during and after the clear
     builder.idle_until(exit_cycle + 20)
-    for target, address, _ in (first, second):
+    for target, address, _ in stores:
         builder.read(target, address)
         builder.idle(15)
-    builder.read(TARGET_REFERENCE, 0x33)
+    if reference:
+        builder.read(TARGET_REFERENCE, 0x33)
     builder.idle_until(exit_cycle + 90)
     builder.read_register(REG_STATUS)
     builder.idle_until(exit_cycle + 300)
     builder.read_register(REG_STATUS)
     builder.idle(30)
-    for target, address, _ in (first, second):
+    for target, address, _ in stores:
         builder.read(target, address)
         builder.idle(15)
 
 
 def build_memtest_end(builder):
     opening(builder)
+
+    # End the test with one FFT read right behind the write, straight after the first-packet drop
+    end_memtest_and_read(builder, [(TARGET_RING_HALF, 0x07, 0x1234_5678)], reference=False)
     builder.write(TARGET_REFERENCE, 0x33, 0x5EC0_0D33)
     builder.idle(20)
 
-    # End the test twice, with the FFT word and then the bank word read first
-    end_memtest_and_read(builder, (TARGET_RING_HALF, 0x21, 0x1357_9BDF), (TARGET_BANK0 + 1, 0x42, 0x2468_ACE0))
-    end_memtest_and_read(builder, (TARGET_BANK0 + 3, 0xFF, 0xFFFF_0001), (TARGET_RING_QUARTER, 0x80, 0x8000_7FFF))
+    # End the test twice with two reads back to back, the FFT word and then the bank word first
+    end_memtest_and_read(builder, [(TARGET_RING_HALF, 0x21, 0x1357_9BDF), (TARGET_BANK0 + 1, 0x42, 0x2468_ACE0)])
+    end_memtest_and_read(builder, [(TARGET_BANK0 + 3, 0xFF, 0xFFFF_0001), (TARGET_RING_QUARTER, 0x80, 0x8000_7FFF)])
+
+    # Read each test-only store alone 0, 1 and 2 idle cycles after the ending write
+    for gap in (0, 1, 2):
+        for target in range(TARGET_RING_HALF, TARGET_BANK0 + 4):
+            address = (0x07 + 0x29 * target + 0x51 * gap) & 0xFF
+            data = (0x1234_5678 ^ (target << 28) ^ (gap << 24) ^ (address << 8)) & 0xFFFF_FFFF
+            end_memtest_and_read(builder, [(target, address, data)], gap)
+
+    # Write a test-only word right behind the ending write, which is refused and counted in PACKET_DROPS
+    builder.write_register(REG_CONTROL, 1)
+    builder.idle(400)
+    builder.read_register(REG_STATUS)
+    builder.idle(30)
+    builder.write(TARGET_BANK0 + 2, 0x5C, 0x0F0F_F0F0)
+    builder.read(TARGET_BANK0 + 2, 0x5C)
+    builder.idle(40)
+    exit_cycle = builder.write_register(REG_CONTROL, 0)[1]
+    builder.write(TARGET_BANK0 + 2, 0x5C, 0xDEAD_BEEF)
+    builder.read(TARGET_BANK0 + 2, 0x5C)
+    builder.idle_until(exit_cycle + 300)
     builder.final_reads(gap=100)
     builder.end()
 

@@ -1,15 +1,20 @@
 # Model unit checks
 
 import cmath
+import filecmp
+import json
 import math
 import os
 import random
+import subprocess
 import sys
 from decimal import Decimal, getcontext
 
 import pytest
 
-sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 from model import (SINE, AmbiguousTiming, Drive, End, Reset, SpecGap, bins_in_order, boundaries, fft,  # noqa: E402
                    mix, power, reference, run_case, sine, slice_map, twiddle)
@@ -18,6 +23,7 @@ from model.havre_esp import CaseResult, Pulse, Segment  # noqa: E402
 from model.packets import (echo_packet, read_packet, reference_word, slice_words,  # noqa: E402
                            write_packet)
 from model.timing import Counter  # noqa: E402
+from gen_cases import CASES, REVIEW_RUNS  # noqa: E402
 
 getcontext().prec = 50
 
@@ -314,3 +320,23 @@ def test_stimulus_encoding():
     words = [encode(op) for op in ops]
     assert words == [0x1000000000000025, 0x000001041234ABCD, 0x0000000200000000, 0x2000000000000000]
     assert [decode(word) for word in words] == ops
+
+
+# Committed cases
+
+def test_every_case_is_a_bench_run():
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    bench_runs = [entry.split("=", 1)[1] for entry in plusargs if entry.startswith("+test=")]
+    assert sorted(bench_runs) == sorted(set(CASES) - set(REVIEW_RUNS))
+
+
+@pytest.mark.parametrize("run", CASES)
+def test_committed_case_matches_the_model(run, tmp_path):
+    command = [sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), run, "--output", str(tmp_path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    names = sorted(os.listdir(tmp_path / run))
+    committed = os.path.join(ROOT, "tests", "cases", run)
+    _, differ, missing = filecmp.cmpfiles(committed, tmp_path / run, names, shallow=False)
+    assert not differ and not missing, f"tests/cases/{run} differs from tests/gen_cases.py in {differ + missing}"
