@@ -177,12 +177,14 @@ m_axis_tdata, tvalid, tlast out       func   3.6      0.0      30
 m_axis_tready               in        func   3.6      0.0
 scan_in                     in        shift  10.0     0.0
 scan_out                    out       shift  10.0     0.0      30
+rst_n                       in        func   1.5      0.0
 rst_n                       in        shift  10.0     0.0
 =========================== ========= ====== ======== ======== =========
 
 In shift mode the stream ports keep their functional budgets, and in
-functional mode the scan ports get 3.6 ns. In functional mode the path
-from ``rst_n`` to every flip-flop is bounded to 7.27 ns, without the clock
+functional mode the scan ports get 3.6 ns. In functional mode the budget
+of ``rst_n`` holds for its fall while the clock runs (see Reset). Its path
+to the synchronizer's clears is bounded to 7.27 ns without the clock
 latency, and its release is timed for removal at the synchronizer with a
 minimum delay of 0 ns. In shift mode ``rst_n`` has the scan pins' budget,
 and recovery and removal are timed at every flip-flop against
@@ -232,8 +234,18 @@ but the chip should allow for that much at the block's edge.
 Reset
 -----
 
-``rst_n`` is active low and asserted asynchronously. Hold it low for at
-least 2 cycles of ``clk_core``. Its release reaches the logic through the
+``rst_n`` is active low. Hold it low for at least 2 cycles of
+``clk_core``. While ``clk_core`` runs, drive its fall from a ``clk_core``
+register of the chip, so that it reaches the pin no later than 1.5 ns after
+the clock edge at the reference register and never before that edge.
+While ``clk_core`` is stopped, it can fall at any time. The fall lowers
+``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` through one gate
+each. The functional mode constraints time it from the pin to these three
+outputs against their output budgets, so that the receiver and the
+formatter see them low at their next clock edge and take no transfer
+there.
+
+The release can come at any time. It reaches the logic through the
 block's own two-stage synchronizer, so the chip needs no timing relation
 between the release and ``clk_core`` beyond the bound given under Port
 budgets. In scan mode ``scan_mode`` bypasses the synchronizer, so

@@ -15,7 +15,7 @@ Ports
 Port           Direction Width Function
 ============== ========= ===== ===========================================
 clk_core       in        1     functional clock, 137.5 MHz; scan clock in shift mode
-rst_n          in        1     reset, active low, asserted asynchronously
+rst_n          in        1     reset, active low; timing under Reset
 scan_mode      in        1     scan test mode; bypasses the reset synchronizer
 scan_en        in        1     scan shift enable; opens every clock gate
 scan_in        in        8     scan chain inputs
@@ -33,12 +33,14 @@ m_axis_tready  in        1     output ready from the formatter
 Every input is sampled and every output is driven by a register at the
 block edge, except ``m_axis_tready``. It acts in the cycle in which it is
 sampled, so a beat is transferred in every cycle in which ``m_axis_tvalid``
-and ``m_axis_tready`` are both high. In functional mode ``scan_mode`` and
-``scan_en`` must be low.
+and ``m_axis_tready`` are both high. ``s_axis_tready``, ``m_axis_tvalid``
+and ``m_axis_tlast`` also pass through one gate with ``rst_n``, as described
+under Reset. In functional mode ``scan_mode`` and ``scan_en`` must be low.
 
 Both streams follow AXI4-Stream. The input never applies backpressure after
 the post-reset clear. The output holds ``m_axis_tdata``, ``m_axis_tlast``
-and ``m_axis_tvalid`` while ``m_axis_tready`` is low.
+and ``m_axis_tvalid`` while ``m_axis_tvalid`` is high and ``m_axis_tready``
+is low.
 
 Input packets
 -------------
@@ -85,8 +87,9 @@ accumulator cell            15:11            32
 
 The receiver sends the first header beats of two echoes at least N + 8
 cycles apart, which leaves the spare cycles that the look count and the
-readout use. An echo with exactly N samples is a complete echo. The outcomes of the
-other lengths are:
+readout use. It can leave idle cycles inside an echo, as AXI4-Stream
+allows. An echo with exactly N samples is a complete echo. The outcomes of
+the other lengths are:
 
 ============================= ============================================
 Echo                          Outcome
@@ -102,10 +105,17 @@ more than N samples           samples after the Nth are ignored; flagged
 ============================= ============================================
 
 After a short echo whose last beat is accepted in cycle t, the zero samples
-are fed in cycles t+1 to t+N-m. An echo whose first header beat is accepted
-in any of these cycles is dropped whole and counted in ``ECHO_DROPS``. The
-FFT therefore always receives whole frames of N samples, so a malformed
-echo spoils only its own results.
+are fed in cycles t+1 to t+N-m. The receiver must send the next header no
+earlier than cycle t+N-m+1, as well as N + 8 cycles after the first header
+beat of the short echo. With k idle cycles inside the short echo, cycle
+t+N-m+1 is N + 2 + k cycles after that beat. An echo whose first header
+beat is accepted in the fill is dropped whole and counted in
+``ECHO_DROPS``. For example, with N = 128, a short echo of 64 samples whose
+first header beat is accepted in cycle h and which pauses for 7 cycles
+before its 33rd sample ends in cycle h+72 and is filled up to cycle h+136.
+A complete echo that starts in cycle h+136 keeps the N + 8 cycles but is
+dropped. While the receiver keeps both rules, the FFT receives whole frames
+of N samples and a malformed echo spoils only its own results.
 
 An echo is also dropped whole, and counted in ``ECHO_DROPS``, when its first
 header beat is accepted while the memory test is active or while the
@@ -153,8 +163,10 @@ Every read that is not dropped produces exactly one reply. Replies leave in
 the order of their reads. The reply queue holds 4 replies, counting the one
 being sent. A read that arrives while all 4 places are taken, by replies
 waiting or by reads whose data are not yet back, is dropped and counted in
-``REPLY_DROPS``. A place is freed when the last beat of its reply is
-accepted by the formatter.
+``REPLY_DROPS``. A read of the wrong length takes no reply place, so it is
+counted in ``PACKET_DROPS`` alone. A place is freed when the last beat of
+its reply is accepted by the formatter. A read accepted in that same cycle
+still finds the place taken.
 
 Output packets
 --------------
@@ -235,9 +247,10 @@ Address Name         Access Contents
 ======= ============ ====== =======================================================
 
 ``READOUT_BUSY`` is set while a closed cell waits, the packer holds a
-packet or a readout packet is being sent. Replies do not set it. The
-counters saturate at 65,535 and are cleared only by reset. All
-registers reset to zero. ``PACKET_DROPS`` counts unknown types, wrong
+packet or a readout packet is being sent. Replies do not set it. It
+follows these one cycle late, so it is still set in the cycle after the
+last beat of a readout packet. The counters saturate at 65,535 and are
+cleared only by reset. All registers reset to zero. ``PACKET_DROPS`` counts unknown types, wrong
 configuration lengths, refused writes, header-only echoes and the packet
 that is dropped after every reset.
 
@@ -370,13 +383,24 @@ request is granted, clearing ``MEMTEST_WAIT`` and setting
 ``MEMTEST_ACTIVE``, once no pulse is in flight and the readout is idle:
 the last echo accepted is a discard echo whose cell closes have been
 carried out, or no echo has been accepted since the reset or the last
-memory test, and the readout queue, the packer and the output are empty.
-Echoes keep being processed while the request waits, so you must send a
-discard echo to let the request complete. Replies do not delay the grant. The request completes within 200 cycles of
-the latest of the ``MEMTEST`` write, the last beat of the discard echo and
-the end of the last output stall. Clearing ``MEMTEST`` while
-``MEMTEST_WAIT`` is set withdraws the request without a clear. A request
-made while ``CLEARING`` is set is granted after the clear.
+memory test, and the readout queue and the packer are empty and no readout
+packet is being sent. Echoes keep being processed while the request waits,
+so you must send a discard echo to let the request complete. Replies and
+the no-operation packet do not delay the grant, but every cell that waits
+for readout does, and up to 64 can wait behind a stalled formatter.
+
+The request completes within 200 cycles, plus 32 cycles for each readout
+packet sent in between, of the latest of these events:
+
+- the ``MEMTEST`` write;
+- the last beat of the discard echo;
+- the end of the last output stall, which is the last cycle with
+  ``m_axis_tvalid`` high and ``m_axis_tready`` low;
+- the end of the clear, for a request made while ``CLEARING`` is set.
+
+Clearing ``MEMTEST`` while ``MEMTEST_WAIT`` is set withdraws the request
+without a clear. A request made while ``CLEARING`` is set is granted after
+the clear.
 
 While ``MEMTEST_ACTIVE`` is set, every word of all eight SRAMs can be
 written and read through configuration packets, and echoes are dropped
@@ -393,12 +417,27 @@ pulse and are never added.
 Reset
 -----
 
-``rst_n`` must be held low for at least 2 cycles of ``clk_core``. It clears
-every control register at once, and its release reaches the logic through a
-two-stage synchronizer. After the release the block:
+``rst_n`` must be held low for at least 2 cycles of ``clk_core``. While
+``clk_core`` runs, it must fall between a ``clk_core`` edge and 1.5 ns after
+it, as it does when a ``clk_core`` register of the chip drives it. The time
+is counted from the mean clock arrival at the block's registers, as the
+port budgets are (Havre-ESP integration notes, Port budgets). While
+``clk_core`` is stopped, ``rst_n`` can fall at any time. Its release can
+come at any time, because it reaches the logic through a two-stage
+synchronizer.
+
+The fall clears every control register at once and lowers
+``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` within their
+output budgets. The receiver and the formatter therefore see them low at
+the first ``clk_core`` edge after the fall, and no transfer is taken at
+that edge. A transfer at the edge before the fall is complete for the
+neighbor, and its beat is lost with the reset like the rest of its packet.
+
+After the release the block:
 
 #. holds ``s_axis_tready`` low and clears all 1,024 sums in 256 cycles;
-#. raises ``s_axis_tready`` and keeps it high;
+#. raises ``s_axis_tready`` no later than 260 cycles after the release and
+   keeps it high;
 #. drops the first input packet, up to and including its ``tlast``, and
    counts it in ``PACKET_DROPS``. A packet cut by the reset is therefore
    never decoded, and the receiver opens with a one-beat no-operation
@@ -412,8 +451,8 @@ stated under Tables.
 Latencies
 ---------
 
-The bench and the reference model rely on these bounds, which the design
-keeps.
+The testbench and the reference model rely on these bounds, which the
+design keeps.
 
 ========================================== =====================================
 Event                                      Bound
@@ -425,13 +464,22 @@ readout of a closed cell, output free      within 32 cycles on a bank with no
 reply leaves                               its last beat by the 15th ready cycle
                                            counted from the later of the read's
                                            last beat + 11 and the previous
-                                           reply's bound + 1
+                                           reply's bound + 1, counting that
+                                           cycle as the first
 register read                              returns the value that the register
                                            holds 5 cycles after the read's last
-                                           beat; an accumulator event (an
-                                           overrun) is counted when its pulse
-                                           reaches the accumulator
+                                           beat, but a write that follows the
+                                           read in the stream is not seen
 ========================================== =====================================
+
+The last sample of a pulse is the last zero of a short echo's fill, or the
+Nth sample of a complete or long echo. A one-sample echo therefore reaches
+the accumulator only after its N - 1 zeros, and a long one before its
+``tlast``. A cell lies in bank cell mod 4, and a pulse's bins are added to
+it while the next echo's samples arrive. An overrun is counted when its
+pulse reaches the accumulator. An echo with other than N samples is
+counted in ``ECHO_ERRORS`` once its length is known, at its last beat, or
+at its Nth sample when that beat has no ``tlast``.
 
 Where requests meet
 -------------------
