@@ -84,3 +84,37 @@ proc gather_unit {block prefix south_edge north_edge core_box} {
     $prefix $south $north $moved $total $side]
   return $moved
 }
+
+# Move every cell of each bank's datapath that lies outside the band in front of the bank's pins to the band's
+# nearest edge, and return how many moved
+proc bring_into_bands {block macros fences halo depth} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach fence $fences {
+    lassign $fence role pattern
+    set box [[dict get $macros $role] getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {[[dict get $macros $role] getOrient] eq "MX"} {
+      set y1 [expr {[$box yMax] + round($halo * $dbu)}]
+      set y2 [expr {$y1 + round($depth * $dbu)}]
+    } else {
+      set y2 [expr {[$box yMin] - round($halo * $dbu)}]
+      set y1 [expr {$y2 - round($depth * $dbu)}]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![regexp -- $pattern [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set new_x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+      set new_y [expr {min(max($y, $y1), $y2 - [[$inst getMaster] getHeight])}]
+      if {$new_x != $x || $new_y != $y} {
+        incr moved
+        $inst setLocation $new_x $new_y
+      }
+    }
+  }
+  puts "place: $moved bank datapath cells brought into their bands"
+  return $moved
+}
