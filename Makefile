@@ -241,7 +241,7 @@ signoff-checks:
 	@status=0; \
 	signoff run signoff/havre_esp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	exit $$status
 

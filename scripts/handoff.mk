@@ -4,6 +4,7 @@ VIEWS := $(HANDOFF)/views
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_UNROUTED ?= 0
+HANDOFF_SPEF_DIR ?=
 HANDOFF_INPUTS := $(HANDOFF)/final.odb flow/scripts/handoff.tcl flow/config.mk $(SDC_FILES)
 SLOW_VIEWS := $(addprefix $(VIEWS)/havre_esp,.lef .v _slow.lib _slow.spef _pins.txt)
 FAST_VIEWS := $(addprefix $(VIEWS)/havre_esp,_fast.lib _fast.spef)
@@ -24,7 +25,7 @@ define run_handoff
 	@rm -f $(2)
 	@echo "make: hand-off step $(1)"
 	QT_QPA_PLATFORM=offscreen HANDOFF_STEP=$(1) HANDOFF_DB=$(HANDOFF)/final.odb HANDOFF_VIEWS=$(VIEWS) \
-	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1) HANDOFF_UNROUTED=$(HANDOFF_UNROUTED) \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1) HANDOFF_UNROUTED=$(HANDOFF_UNROUTED) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(LOGS)/9_handoff_$(1).log \
 	  || { rm -f $(2); exit 1; }
 	@for view in $(2); do \
@@ -32,10 +33,12 @@ define run_handoff
 	done
 endef
 
-$(SLOW_VIEWS) &: $(HANDOFF_INPUTS)
+# Each corner's SPEF and model come from the sign-off run's extraction of that corner (HANDOFF_SPEF_DIR), and
+# the step stops if it is missing. Only an unrouted database with HANDOFF_UNROUTED=1 takes placement estimates.
+$(SLOW_VIEWS) &: $(HANDOFF_INPUTS) $(wildcard $(HANDOFF_SPEF_DIR)/slow_1p08V_125C.spef)
 	$(call run_handoff,slow,$(SLOW_VIEWS))
 
-$(FAST_VIEWS) &: $(HANDOFF_INPUTS)
+$(FAST_VIEWS) &: $(HANDOFF_INPUTS) $(wildcard $(HANDOFF_SPEF_DIR)/fast_1p32V_m40C.spef)
 	$(call run_handoff,fast,$(FAST_VIEWS))
 
 # Each mode's SDC is written on the slow corner's parasitics, so that it names the same reference register as sign-off

@@ -12,14 +12,16 @@ from check_tm2 import read_layer_map  # noqa: E402
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
-TOLERANCE_NS = 0.020
-JUDGED = ("setup", "late")
+# Widest allowed difference between model and flat timing, in ns. Setup and the latest output get about a tenth
+# of the 0.22 ns setup uncertainty, and hold and the earliest output a fifth of the 50 ps hold uncertainty.
+TOLERANCES_NS = {"setup": 0.020, "late": 0.020, "hold": 0.010, "early": 0.010}
 WARNING = re.compile(r"\[(WARNING|ERROR|CRITICAL)|^\s*(Warning|Error)\b", re.IGNORECASE)
 GROUPS = {
     "s_axis_in": "s_axis_tdata, tvalid, tlast",
     "m_axis_tready": "m_axis_tready",
     "s_axis_tready": "s_axis_tready",
     "m_axis_out": "m_axis_tdata, tvalid, tlast",
+    "reset": "rst_n to the outputs",
 }
 
 
@@ -269,8 +271,7 @@ def compare(arguments, corner, wrapper):
             widest = max(keys, key=lambda key: abs(differences[key]))
             rows.append((corner, GROUPS[group], kind, worst(model[key] for key in keys), worst(flat[key] for key in keys),
                          differences[widest], widest[1]))
-            if kind in JUDGED:
-                misses += [key for key in keys if abs(differences[key]) > TOLERANCE_NS]
+            misses += [key for key in keys if abs(differences[key]) > TOLERANCES_NS[kind]]
     return rows, misses, flat, model
 
 
@@ -380,6 +381,7 @@ def main():
     # Models against flat timing
     table = []
     detail_lines = []
+    limits = ", ".join(f"{kind} within {1000 * limit:.0f} ps" for kind, limit in TOLERANCES_NS.items())
 
     def check_model(corner):
         rows, misses, flat, model = compare(arguments, corner, write_wrapper(arguments))
@@ -388,8 +390,8 @@ def main():
                             f"difference {1000 * (model[key] - flat[key]):7.1f} ps" for key in sorted(flat))
         failures = [f"{key[1]} {key[2]} differs by {1000 * (model[key] - flat[key]):.1f} ps" for key in misses[:10]]
         if misses:
-            failures.append(f"{len(misses)} figures over {1000 * TOLERANCE_NS:.0f} ps")
-        return failures, f"{len(flat)} figures, setup and latest output judged within {1000 * TOLERANCE_NS:.0f} ps"
+            failures.append(f"{len(misses)} figures over their tolerance")
+        return failures, f"{len(flat)} figures judged, {limits}"
     for corner in CORNERS:
         attempt(f"model {corner} against flat", lambda: check_model(corner))
 

@@ -82,6 +82,18 @@ proc print_figures {source} {
       }
     }
   }
+
+  # Print the latest and earliest arrival from rst_n at each output that it reaches without a register
+  set_input_delay 0.0 -clock clk_core [get_ports rst_n]
+  foreach port [all_outputs] {
+    foreach delay {max min} kind {late early} {
+      set ends [find_timing_paths -from [get_ports rst_n] -to $port -path_delay $delay]
+      if {[llength $ends]} {
+        puts [format "handoff_check: figure %s reset %s %s %.4f" $source [get_full_name $port] $kind \
+          [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+      }
+    }
+  }
 }
 
 # Read the kit's technology LEF and the block's abstract
