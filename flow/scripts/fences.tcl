@@ -118,3 +118,21 @@ proc bring_into_bands {block macros fences halo depth} {
   puts "place: $moved bank datapath cells brought into their bands"
   return $moved
 }
+
+# Give every cell of the bank datapaths a placement status, and return how many there are
+proc hold_datapaths {block fences status} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach fence $fences {
+      if {[regexp -- [lindex $fence 1] [$inst getName]]} {
+        $inst setPlacementStatus $status
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}

@@ -17,9 +17,8 @@ foreach inst [$block getInsts] {
   dict set synthesized [$inst getName] 1
 }
 
-# Place the cells initially, without spreading them, so that the datapaths and the gathered units below are where
-# they belong before the spreading placement decides the block's layout
-global_placement -skip_nesterov_place -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Place globally
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # Bring each bank's datapath into the band in front of its own pins, where the fence below will hold it. Moved only
 # after the last global placement, cells that it left elsewhere crowd the band with their nets stretched back to
@@ -28,8 +27,9 @@ set macros [find_macros $block $macro_roles]
 set moved [bring_into_bands $block $macros $bank_fences $halo_pin_edge $fence_depth]
 
 # Global placement spreads a unit that its start left over the island row to both sides of it (run r15: the stage 5
-# twiddle's real multiplier north, the rest south). Bring each listed unit to the side of its neighbours, and spread
-# from there. The incremental mode does nothing once every cell is placed (GPL-0156).
+# twiddle's real multiplier north, the rest south). Bring each listed unit to the side of its neighbours, and place
+# again from there, with the datapaths held in their bands: free, they are pushed out by the gathered cells (run
+# r25b: 438 and 392 cells of banks 0 and 2). The incremental mode does nothing once every cell is placed (GPL-0156).
 if {[llength $gathered_units]} {
   set south_edge {}
   set north_edge {}
@@ -46,13 +46,11 @@ if {[llength $gathered_units]} {
     incr moved [gather_unit $block $prefix $south_edge $north_edge [$block getCoreArea]]
   }
   if {$moved} {
+    set held [hold_datapaths $block $bank_fences FIRM]
     global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+    hold_datapaths $block $bank_fences PLACED
+    puts "place: $held datapath cells held in their bands while the rest was placed again"
   }
-}
-
-# Bring the bank datapaths back into their bands, since the gathered units push them out, and place again around them
-if {[bring_into_bands $block $macros $bank_fences $halo_pin_edge $fence_depth]} {
-  global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 }
 
 # Stitch the scan chains by location
