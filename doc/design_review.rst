@@ -129,7 +129,10 @@ Closure review
 The changes made to close timing after run ``r09`` (the reply register,
 the twiddle's shared-product register, the shift-mode reset constraints
 and the clock budgets) were reviewed against the requirements, the design
-plan, the interface document and the floorplan document alone.
+plan, the interface document and the floorplan document alone. Rows L10
+and L11 are faults of the signed-off layout of run ``r23`` and its views,
+found against the requirements and the interface document, and mended in
+run ``r27``.
 
 ======= ======================================== ======== ============================================ ==============================
 Finding Failing case                             Severity Fix                                          Covered by
@@ -139,13 +142,13 @@ L1      Reply register: reads back to back, a    none     None needed.          
         register, a refused read and a reset in
         mid-reply all keep the stated order and
         values.
-L2      A CONTROL write that ends the memory     minor    Open. The read must be refused when the      run ``memtest_end``, which
-        test, followed at once by a one-beat              write in flight clears the test. The fault   ``make review-cases`` runs
-        read of an FFT or bank word, is decoded           is older than the reply register.            outside the sign-off bench.
-        before ``memtest_active`` falls and                                                            It fails on the present RTL
-        leaves with the refused flag clear and                                                         (the parser assertion fires
-        zero data; the parser assertion fires.                                                         and the first read is not
-                                                                                                       refused).
+L2      A CONTROL write that ends the memory     minor    The parser refuses a memory-test access      run ``memtest_end``: reads of
+        test, followed at once by a one-beat              decoded in the cycle in which the write      targets 3 to 8 in the first,
+        read of an FFT or bank word, is decoded           that clears ``MEMTEST`` is stored, so the    second and third cycle after
+        before ``memtest_active`` falls and               read is answered with the refused flag set   the ending write's last beat,
+        leaves with the refused flag clear and            and zero data.                               and a write right behind it;
+        zero data; the parser assertion fires.                                                         the first read fails on the
+                                                                                                       unmended parser
 L3      Three replies queued behind a readout    minor    The interface document now gives the bound   bench reply bounds from the
         packet under backpressure leave the last          as the model applies it, counted from the    model, every run
         one 2 cycles after the document's bound,          later of the read + 11 and the previous
@@ -176,4 +179,16 @@ L9      The SRAM lead window leaves out the      minor    The plan now counts th
         SRAM input hold times (0.70 to 1.02 ns            which no lead in the window covers, so the
         at slow): with a 0.10 ns lead a data pin          flow's hold repair delays every used SRAM
         misses hold by 0.63 ns.                           input (row R10).
+L10     A lone reset drops ``s_axis_tready``,    serious  The three outputs are gated with ``rst_n``,  sign-off slack in functional
+        ``m_axis_tvalid`` and ``m_axis_tlast``            which must fall at most 1.5 ns after a       mode; ``make reset-ports``
+        through the port registers' clears at no          ``clk_core`` edge while the clock runs, and  (own check, both corners);
+        fixed point of the cycle, so the receiver         the functional constraints time its fall to  run ``reset``: the handshake
+        and the formatter can capture them inside         the outputs against their output budgets.    is low at the first edge after
+        their setup and hold windows.                                                                  the fall
+L11     The hand-off models write each output's  serious  Each delay arc has an early twin from the    ``make handoff-check``: early
+        earliest clock-to-output from the latest          earliest path, and each corner's SPEF and    and hold figures judged within
+        path with the late derate, 114 to 346 ps          model come from that corner's sign-off       10 ps of flat timing
+        later than flat timing, so the chip               extraction.
+        credits hold margin that the layout does
+        not have.
 ======= ======================================== ======== ============================================ ==============================

@@ -8,10 +8,11 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-release 1.0 (run ``r16``, commit db5d927), written and read in as
-described in the hand-off record under ``runs/``. The database is byte
-for byte that of run ``r15``. Release 1.0 is not signed off. Its open items stand in
-``signoff/pending``, and the ones that reach the chip are given below.
+run ``r27`` (commit 35a7686), written and read in as described in the
+hand-off record under ``runs/``. Run ``r27`` is not signed off: setup misses by 0.029 ns inside
+the block, at 2 endpoints of the power squarer. Every check that reaches
+the chip passes (port budgets, hold, electrical, DRC and LVS), and the open
+items stand in ``signoff/pending``.
 
 Outline
 -------
@@ -32,7 +33,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r16`` (the same as in ``r12`` and ``r15``).
+are pin centres along the edge, as built in ``r27`` (the same since ``r12``).
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -100,8 +101,8 @@ File                Contents                       Written by
 havre_esp.gds       layout                         copy of the final GDS
 havre_esp.lef       abstract                       ``write_abstract_lef``, slow step
 havre_esp.v         routed netlist                 ``write_verilog``, slow step
-havre_esp_slow.spef parasitics, slow corner        OpenRCX on the routed wires, slow step
-havre_esp_fast.spef parasitics, fast corner        OpenRCX on the routed wires, fast step
+havre_esp_slow.spef parasitics, slow corner        sign-off's extraction at slow, slow step
+havre_esp_fast.spef parasitics, fast corner        sign-off's extraction at fast, fast step
 havre_esp_slow.lib  timing model, slow corner      ``write_timing_model``, slow step
 havre_esp_fast.lib  timing model, fast corner      ``write_timing_model``, fast step
 havre_esp_func.sdc  functional mode constraints    ``write_sdc``, func step
@@ -119,24 +120,23 @@ fast   sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C views
 The kit has fast SRAM views at -55 C only, so the fast corner pairs them
 with the standard cells at -40 C.
 
-The netlist is flat. It contains the 142 antenna diodes, since the SPEF
+The netlist is flat. It contains the 489 antenna diodes, since the SPEF
 and the GDS contain them, and leaves out the fill cells. Link it against
 the kit's standard cell Liberty and the Liberty of the three SRAM masters
 (RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist and
 RM_IHPSG13_2P_256x32_c2_bm_bist).
 
-The SPEF files come from the rules file that OpenROAD-flow-scripts
-provides for the kit. It holds one typical process corner, so the two
-files are equal and neither contains the spread of wire resistance and
-capacitance between corners. 522 drivers have no parasitics in them. Each
-is an output without a load (a dummy load cell of the clock tree or an
-unused SRAM data output), so it has no wire.
+Each SPEF file is the sign-off run's extraction of its corner, with the
+slow corner's wires at maximum and the fast corner's at minimum resistance
+and capacitance, and ``make handoff`` stops if the file is missing or reads
+with a warning. Drivers without a load (a dummy load cell of the clock
+tree or an unused SRAM data output) have no wire and so no parasitics.
 
 Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_fft/stage[1].rotation.u_twiddle/imag_part[0][28]$_DFF_P_/CLK`` in ``r16``. The
+which is ``u_accum/g_bank[3].u_bank/bypass1[16]$_DFF_P_/CLK`` in ``r27``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -150,15 +150,21 @@ scan shift mode has no model. Time the block with a propagated clock at
 the chip. With an ideal clock, OpenSTA takes the insertion delay off every
 arc.
 
-The models carry the block's 5% on-chip variation derate in their setup,
-hold and latest clock-to-output figures, which agree with flat timing of
-the routed netlist and its SPEF within 1.2 ps at both corners (run r16). Set the
-derate to 1.0 on the ``havre_esp`` cells of the models at the chip, so
-that it is not counted twice. The earliest clock-to-output is written
-from the latest path, so it is 114 to 330 ps later than flat timing gives (run r16).
-Time hold at the ``m_axis`` and ``s_axis_tready`` neighbours flat with the
-netlist and SPEF, or keep that margin. The full comparison is in the
-hand-off record.
+Each delay arc of the models, from ``clk_core`` to an output and from
+``rst_n`` to the three handshake outputs, has a late and an early timing
+group. The late one is timed on the latest path with the late derate,
+and the early one on the earliest path with the early derate, at every
+load of its tables. The early group carries ``min_delay_flag`` and
+``mode(delay, early)``, because OpenSTA reads no ``min_delay_flag`` and
+would merge two groups that differ in nothing else. Leave the mode unset
+at the chip, so that both groups stay active: the timer then takes the
+later arc for setup and the earlier for hold. The setup and hold checks
+at the inputs carry the derate too. The models agree with flat timing of
+the routed netlist and its SPEF within 0.9 ps at both corners
+(run r26), and the read-in check holds setup and latest outputs to 20 ps
+and hold and earliest outputs to 10 ps. Set the derate to 1.0 on the
+``havre_esp`` cells of the models at the chip, so that it is not counted
+twice. The full comparison is in the hand-off record.
 
 Port budgets
 ------------
@@ -212,24 +218,24 @@ Clock
 
 The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
-The clock pin has 18.4 fF of input capacitance in the slow model, because a buffer stands at the pin. The
+The clock pin has 19.3 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r16``, one corner per session.
+clock pin on the extracted parasitics of ``r27``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
 ====== ============================= ===================== =============================
-slow   1.785 to 2.583                2.085                 1.714 to 2.062
-fast   0.780 to 1.157                0.913                 0.754 to 0.913
+slow   1.499 to 2.191                1.695                 1.309 to 1.599
+fast   0.665 to 1.062                0.782                 0.610 to 0.744
 ====== ============================= ===================== =============================
 
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r16`` (0.797 ns at slow) is over the block's
+Note that the spread of ``r27`` (0.692 ns at slow) is over the block's
 own skew limit of 0.30 ns. The registers at the stream ports lie within
-0.255 ns of the mean at slow, inside sign-off's 0.5 ns port skew limit,
-but the chip should allow for that much at the block's edge.
+sign-off's 0.5 ns port skew limit of the mean, but the chip should allow
+for that much at the block's edge.
 
 Reset
 -----
@@ -271,9 +277,9 @@ x = 1449.26 um that runs only from y = 1140.9 um up. The LEF gives every
 strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
-The block used 0.055% (0.66 mV) of static drop on VSS and 0.050% on VDD at
-sign-off of ``r16``, with every TopMetal1 strap taken as a source, at the
-workload's activity (83.8 mW).
+The block used 0.08% (0.98 mV) of static drop on VSS and 0.07% (0.89 mV)
+on VDD at sign-off of ``r27``, with every TopMetal1 strap taken as a
+source, at the workload's activity (80.46 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.89%, down to the straps.
 
@@ -298,20 +304,16 @@ What was not checked
 - The neighbor order is checked against the two lists in this note, not
   against the neighbors' own LEF or netlists, which are not part of this
   repository.
-- The SPEF files have only the typical process corner of the extraction
-  rules.
-- The models leave out scan shift, and their earliest clock-to-output is
-  later than flat timing gives, as stated under Views. Their clock tree
-  path arcs on ``clk_core`` carry no derate, and the clock-to-output tables
-  are checked only at the load of the port constraints.
+- The models leave out scan shift. Their clock tree path arcs on
+  ``clk_core`` carry no derate, and their delay tables, late and early,
+  are checked only at the loads of the port constraints (10 and 30 fF).
 - The hand-off check reads the GDS for its top cell, its box and
   TopMetal2 only. DRC and LVS of the block are in the sign-off run, not in
   the hand-off check, and no chip-level DRC across the block's edge has
   been run.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- Release 1.0 (run ``r16``) misses setup by 1.00 ns inside the block (62 endpoints, in
-  the stage 5 twiddle above all), has six pins over the capacitance limit
-  and one register clock pin at 161 ps of clock slew (``signoff/pending``).
-  The views are written from it so that you can start integration, and
-  the figures in this note will change with the final database.
+- Run ``r27`` misses setup by 0.029 ns inside the block (2 endpoints of
+  the power squarer), its clock tree is over the block's own skew and
+  insertion budgets, and bank 1's SRAM clock lead is under its own
+  minimum (``signoff/pending``). None of these is at a port.

@@ -120,3 +120,38 @@ The saturation of the 32-bit sums and of the 16-bit counters other than
 REPLY_DROPS is not reached from the ports in a run of this length (a sum
 needs over 30,000 echoes), so only the model's unit tests cover those
 rules.
+
+Memory-test end and lone reset
+------------------------------
+
+Run ``memtest_end`` joined the bench runs of CI and sign-off at commit
+680eb4e, with the reads right behind the write that ends the memory test
+at three distances (commit 9e870df), and the reset run lets ``rst_n`` fall
+1.5 ns after a rising edge with traffic on both streams. The bench was
+built with Verilator, as ``make review-cases`` builds it, on a copy of the
+tree with the parser of commit 7c18211 and on the mended tree, at both
+FFT lengths (the 512-point build with the bench's instance parameter
+edited in the copy):
+
+========================================== ======================= ===============
+Check                                      parser of 7c18211       mended parser
+========================================== ======================= ===============
+read right behind the ending write (c+3)   fails (refused flag     passes
+                                           clear, assertion)
+reads 1 and 2 cycles later                 passes                  passes
+write right behind the ending write        passes                  passes
+reset run with traffic on both streams     passes                  passes
+========================================== ======================= ===============
+
+A top without the ``rst_n`` gate passes the reset run as well, because
+zero-delay simulation clears the port registers at once, so only the
+timing checks see the gate. Each new bench check was seen to fail on a
+faulty copy: the top with the reset of ``m_axis_tvalid`` removed, a probe
+that holds ``m_axis_tvalid`` high at the first edge after the fall, and
+the 512-point reset case with its old, shorter stall, which leaves no
+readout packet part-sent at a reset.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the mended
+tree: 9 bench runs pass, lines 99.47% (1,126 of 1,132), branches 99.25%
+(528 of 532), 30 of 30 mutants caught, and control mutant 110 survives as
+before.

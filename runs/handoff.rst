@@ -267,3 +267,39 @@ LEF's size with no TopMetal2 shape, 70,121 linked instances with every
 loaded net annotated in each corner and mode, and the models within
 1.2 ps of flat timing on every judged figure. The model-minus-flat table
 equals the r15 table above line for line.
+
+Views of r27
+------------
+
+``make handoff HANDOFF_SPEF_DIR=build/signoff/full/parasitics`` wrote the
+views of run r27 from its final database, each corner's SPEF being the
+sign-off run's extraction of that corner. Each delay arc of the models now
+has an early twin (``min_delay_flag``, ``mode(delay, early)``), timed on the
+earliest path. ``make handoff-check`` passed all 14 checks, with 210
+figures judged at each corner:
+
+.. code-block:: text
+
+   corner ports                        figure  model ns   flat ns  widest ps  port
+   slow   s_axis_tdata, tvalid, tlast  setup      0.627     0.627        0.0  s_axis_tdata[31]
+   slow   s_axis_tdata, tvalid, tlast  hold       0.921     0.921        0.0  s_axis_tdata[31]
+   slow   s_axis_tready                late       3.193     3.194       -0.3  s_axis_tready
+   slow   s_axis_tready                early      2.706     2.706       -0.1  s_axis_tready
+   slow   m_axis_tdata, tvalid, tlast  late       3.482     3.482       -0.8  m_axis_tdata[27]
+   slow   m_axis_tdata, tvalid, tlast  early      2.206     2.206       -0.1  m_axis_tdata[60]
+   slow   rst_n to the outputs         late       1.334     1.334       -0.6  m_axis_tlast
+   slow   rst_n to the outputs         early      0.816     0.816       -0.1  m_axis_tlast
+   fast   s_axis_tdata, tvalid, tlast  setup      0.059     0.059       -0.1  s_axis_tdata[26]
+   fast   s_axis_tdata, tvalid, tlast  hold       0.432     0.432        0.1  s_axis_tdata[14]
+   fast   s_axis_tready                late       1.299     1.299       -0.4  s_axis_tready
+   fast   s_axis_tready                early      1.109     1.109       -0.1  s_axis_tready
+   fast   m_axis_tdata, tvalid, tlast  late       1.531     1.531       -0.9  m_axis_tdata[6]
+   fast   m_axis_tdata, tvalid, tlast  early      0.958     0.958       -0.1  m_axis_tdata[15]
+   fast   rst_n to the outputs         late       0.551     0.552       -0.7  m_axis_tlast
+   fast   rst_n to the outputs         early      0.340     0.340        0.0  m_axis_tlast
+
+The tolerances are 20 ps for setup and the latest outputs and 10 ps for
+hold and the earliest outputs. On a model written with the previous arcs
+(on the clock tree database of run r25b, placement parasitics) the check
+failed at both corners, with ``s_axis_tready`` early 345.6 ps over flat
+timing at slow and 191.6 ps at fast, and 73 figures over tolerance at slow.

@@ -180,3 +180,35 @@ routing (route_globally)                                                        
 SDC read check of every       a copy of the functional SDC that reads an        failed: can't read "no_such_variable"
 stage (open.tcl)              undefined variable                                (the check passed it before)
 ============================= ================================================= ========================================
+
+Reset fall at the stream handshake
+----------------------------------
+
+``make reset-ports`` (``scripts/reset_ports.tcl``, one session for each
+corner) times the fall of ``rst_n`` to ``s_axis_tready``, ``m_axis_tvalid``
+and ``m_axis_tlast`` in functional mode, and fails unless each path ends
+on the port's output delay and meets setup and hold. ``make check`` runs
+it on the placed database with ideal clocks, and ``make own-checks`` on
+the final database with the sign-off run's parasitics.
+
+It was first run on a placed database of the mended RTL (commit ec69e70)
+with ideal clocks, once with the new functional SDC and once with the
+SDC of commit 7c18211, which bounds ``rst_n`` only by its one-period
+``set_max_delay``:
+
+.. code-block:: text
+
+   reset_ports: s_axis_tready  max  arrival   2.980 ns  required   4.150 ns  slack   1.170 ns
+   reset_ports: m_axis_tvalid  max  arrival   3.243 ns  required   3.450 ns  slack   0.207 ns
+   reset_ports: m_axis_tlast   max  arrival   3.243 ns  required   3.450 ns  slack   0.207 ns
+   reset_ports: PASSED
+
+   reset_ports: FAIL s_axis_tready max: the path from the fall of rst_n is not judged against the port's output delay
+   reset_ports: FAIL m_axis_tvalid max: the path from the fall of rst_n is not judged against the port's output delay
+   reset_ports: FAIL m_axis_tlast max: the path from the fall of rst_n is not judged against the port's output delay
+   reset_ports: FAILED, 3 problems
+
+On the RTL of commit 7c18211, where the outputs fall through the port
+registers' clear-to-Q arcs, which OpenSTA does not time, the check finds
+no path at all, so it fails there too. The figures of the final database
+are in the run record of r27.

@@ -47,3 +47,10 @@ r23c,2026-12-27,71e34e0 (weak drivers chosen before repair; r23p routed database
 r23e,2026-12-27,4e213a5 (branch clock-tree-srams; r21 placed database; 3 threads),global routing after repair (clock tree trial),-0.16,-0.61,0.10,0,not run,2823961
 r23,2026-12-27,71e34e0 and 2b5308d (clean checkout; make signoff; sign-off run again at 4209028),sign-off of the routed layout (SIGNOFF PASS),0.078,0.000,0.098,0,0,2823961
 r24,2026-12-27,d844135 (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF PASS; every database equal to run r23's),0.078,0.000,0.098,0,0,2823961
+r25,2026-12-27,ec69e70 and 0f5364d (clean checkout; make signoff),global routing (stopped: overflow 70 after 40 iterations),-0.16,-0.85,not run,70,not run,2823961
+r25e5,2026-12-27,5505944 draft (datapaths into their bands after the first global placement; r25 scan database),placement trial (fence still moves 662 and 648 cells),not read,not read,not run,not run,not run,2823961
+r25e7,2026-12-27,5505944 (r25 scan database),placement trial (4-iteration global route: overflow 3845),-0.31,-1.44,not run,3845,not run,2823961
+r25c2,2026-12-28,32aa666 (r25 scan database),placement trial (4-iteration global route: overflow 3225),-0.51,-6.40,not run,3225,not run,2823961
+r25b,2026-12-28,5505944 (clean checkout; make signoff),global routing after repair (stopped in detailed routing),-4.12,-50.59,-0.16,0,not run,2823961
+r26,2026-12-28,32aa666 (clean checkout; make signoff),global routing (stopped in setup repair: stage 5 twiddle split across the island row),-5.77,-305.5,-0.18,0,not run,2823961
+r27,2026-12-28,35a7686 (clean checkout; make signoff; 85e6057 before the sign-off step),sign-off of the routed layout (SIGNOFF FAIL: slack only; setup -0.029 ns at 2 endpoints),-0.029,-0.046,0.052,0,0,2823961
