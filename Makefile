@@ -134,13 +134,14 @@ $(REVIEW_BENCH): $(REVIEW_SOURCES)
 	  || { tail -20 $(REVIEW_WORK)/build.log; exit 1; }
 
 # Clock tree, routing and the final views
-.PHONY: cts groute route eco eco2 final gds signoff
+.PHONY: cts groute route eco eco2 eco3 final gds signoff
 HANDOFF ?= build/havre_esp
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_1_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_2_eco.odb
 eco2: $(FLOW_BUILD)/7_3_eco2.odb
+eco3: $(FLOW_BUILD)/7_4_eco3.odb
 final: $(HANDOFF)/final.odb $(HANDOFF)/final.gds $(HANDOFF)/synth.v
 gds: $(HANDOFF)/final.gds
 
@@ -149,14 +150,16 @@ groute_INPUTS := $(STAGE_COMMON) flow/scripts/groute.tcl flow/scripts/routing.tc
 route_INPUTS := $(STAGE_COMMON) flow/scripts/droute.tcl flow/settings/place.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_1_groute.odb
 eco_INPUTS := $(STAGE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_session.tcl flow/scripts/eco_extract.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_route.odb
 eco2_INPUTS := $(subst 7_route.odb,7_2_eco.odb,$(eco_INPUTS))
-final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_3_eco2.odb
+eco3_INPUTS := $(subst 7_route.odb,7_3_eco2.odb,$(eco_INPUTS)) flow/scripts/eco_skew.tcl
+final_INPUTS := $(STAGE_COMMON) flow/scripts/final.tcl $(FLOW_BUILD)/7_4_eco3.odb
 
 $(SUMS)/cts.md5: $(FLOW_BUILD)/5_place.odb
 $(SUMS)/groute.md5: $(FLOW_BUILD)/6_cts.odb
 $(SUMS)/route.md5: $(FLOW_BUILD)/7_1_groute.odb
 $(SUMS)/eco.md5: $(FLOW_BUILD)/7_route.odb
 $(SUMS)/eco2.md5: $(FLOW_BUILD)/7_2_eco.odb
-$(SUMS)/final.md5: $(FLOW_BUILD)/7_3_eco2.odb
+$(SUMS)/eco3.md5: $(FLOW_BUILD)/7_3_eco2.odb
+$(SUMS)/final.md5: $(FLOW_BUILD)/7_4_eco3.odb
 
 $(FLOW_BUILD)/6_cts.odb: $(SUMS)/cts.md5
 	$(call run_stage,cts,$(FLOW_BUILD)/5_place.odb,$@)
@@ -182,8 +185,15 @@ $(FLOW_BUILD)/7_3_eco2.odb: private export ECO_NAME = eco2
 $(FLOW_BUILD)/7_3_eco2.odb: $(SUMS)/eco2.md5
 	$(call run_stage,eco,$(FLOW_BUILD)/7_2_eco.odb,$@)
 
+# A third round that only delays the capture clock of registers still short of the setup margin
+# (flow/scripts/eco_skew.tcl): the second round's setup repair stopped at -0.028 ns in run r27 (RSZ-0062)
+$(FLOW_BUILD)/7_4_eco3.odb: private export ECO_NAME = eco3
+$(FLOW_BUILD)/7_4_eco3.odb: private export ECO_SKEW = 1
+$(FLOW_BUILD)/7_4_eco3.odb: $(SUMS)/eco3.md5
+	$(call run_stage,eco,$(FLOW_BUILD)/7_3_eco2.odb,$@)
+
 $(FLOW_BUILD)/8_final.odb: $(SUMS)/final.md5
-	$(call run_stage,final,$(FLOW_BUILD)/7_3_eco2.odb,$@)
+	$(call run_stage,final,$(FLOW_BUILD)/7_4_eco3.odb,$@)
 
 # Hand-off files that sign-off reads
 $(HANDOFF)/synth.v: $(FLOW_BUILD)/1_synth.v

@@ -102,38 +102,48 @@ set nets_before [net_states]
 # Repair slew, capacitance, setup and hold on the extracted wires, with the clock tree left as built
 remove_fillers
 
-# Hold the nets over 8 loads out of repair_design. Its fanout count is not sign-off's, and its buffers on the reset
-# and bank nets cost setup once routed (run r18). It still runs, since setup repair without it crashed (run r18).
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [llength [$net getITerms]] > 9} {
-    $net setDoNotTouch 1
-    lappend held $net
+# The third round (ECO_SKEW=1) only delays capture clocks (flow/scripts/eco_skew.tcl), since the second round's
+# setup repair ends where it can gain no more (RSZ-0062, run r27). The first two rounds repair limits and setup.
+set eco_skew [expr {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)}]
+if {$eco_skew} {
+  source flow/scripts/eco_skew.tcl
+  set skewed [delay_capture_clocks $setup_margin $setup_margin $hold_margin]
+  puts "eco: [llength $skewed] capture clocks delayed"
+  puts "eco: setup worst slack at slow after the delays, estimated: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+} else {
+  # Hold the nets over 8 loads out of repair_design. Its fanout count is not sign-off's, and its buffers on the reset
+  # and bank nets cost setup once routed (run r18). It still runs, since setup repair without it crashed (run r18).
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && [llength [$net getITerms]] > 9} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-}
-puts "eco: [llength $held] nets over 8 loads held from repair_design"
-repair_design_all -slew_margin 10 -cap_margin 10
-foreach net $held {
-  $net setDoNotTouch 0
-}
-check_fanout $max_signal_fanout
+  puts "eco: [llength $held] nets over 8 loads held from repair_design"
+  repair_design_all -slew_margin 10 -cap_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  check_fanout $max_signal_fanout
 
-# Buffer the weak drivers of long nets on the extracted wires, before setup repair estimates any net again from
-# placement. Chosen after repair, a nand3_1 whose net repair had estimated again was left, and read 0.96 ns routed
-# (run r23, trial 2). Setup repair may not take the buffers out again, since it estimates their long nets from
-# placement.
-set weak [buffer_weak_drivers $weak_path_margin $weak_slew $weak_buffer_cell]
-puts "eco: [llength $weak] weak drivers buffered"
-foreach inst $weak {
-  $inst setDoNotTouch 1
-}
+  # Buffer the weak drivers of long nets on the extracted wires, before setup repair estimates any net again from
+  # placement. Chosen after repair, a nand3_1 whose net repair had estimated again was left, and read 0.96 ns routed
+  # (run r23, trial 2). Setup repair may not take the buffers out again, since it estimates their long nets from
+  # placement.
+  set weak [buffer_weak_drivers $weak_path_margin $weak_slew $weak_buffer_cell]
+  puts "eco: [llength $weak] weak drivers buffered"
+  foreach inst $weak {
+    $inst setDoNotTouch 1
+  }
 
-# Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
-# slow and a repair of every endpoint ran for over 15 minutes
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300
-puts "eco: setup worst slack at slow after repair, estimated: [format %.3f [sta::worst_slack -max -corner slow]] ns"
-foreach inst $weak {
-  $inst setDoNotTouch 0
+  # Bound setup repair to the worst endpoint and 300 moves, because buffering moves on the extracted wires are
+  # slow and a repair of every endpoint ran for over 15 minutes
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 300
+  puts "eco: setup worst slack at slow after repair, estimated: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+  foreach inst $weak {
+    $inst setDoNotTouch 0
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 

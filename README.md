@@ -193,7 +193,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make check` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and the `rst_n` handshake timing on it with ideal clocks |
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage; each saves a database under build/flow |
-| `make eco`, `make eco2` | two repair rounds on the routed database, each from its own extraction: weak drivers of long nets on near-critical paths get a buffer, then setup and hold repair, with the changed nets routed again and antenna rounds in a session of their own. Each round keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads the second round's output (runs r14, r23) |
+| `make eco`, `make eco2`, `make eco3` | three repair rounds on the routed database, each from its own extraction. In the first two, weak drivers of long nets on near-critical paths get a buffer, then setup and hold repair run. The third only delays the capture clock of each register still short of the setup margin, by a buffer of its own on its clock pin, where the register's launched paths keep the setup margin and its hold checks the hold margin (flow/scripts/eco_skew.tcl). The changed nets are routed again, with antenna rounds in a session of their own. Each round keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads the third round's output (runs r14, r23, r28) |
 | `make handoff HANDOFF_SPEF_DIR=DIR` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, one SDC for each mode and the pin table) under build/havre_esp/views, each corner from the sign-off run's SPEF of that corner in DIR (`make signoff-checks` passes it) |
 | `make handoff-check` | reads every view in fresh sessions as the chip would and compares the Liberty models with flat timing: setup and latest outputs within 20 ps, hold and earliest outputs within 10 ps |
 | `make unit-picture`, `make congestion-picture` | the placed cells by unit and the global routing congestion map, as in doc/images |
