@@ -131,8 +131,8 @@ the twiddle's shared-product register, the shift-mode reset constraints
 and the clock budgets) were reviewed against the requirements, the design
 plan, the interface document and the floorplan document alone. Rows L10
 and L11 are faults of the signed-off layout of run ``r23`` and its views,
-found against the requirements and the interface document, and mended in
-run ``r27``.
+found against the requirements and the interface document, mended in
+run ``r27`` and signed off in run ``r28``.
 
 ======= ======================================== ======== ============================================ ==============================
 Finding Failing case                             Severity Fix                                          Covered by

@@ -8,11 +8,10 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-run ``r27`` (commit 35a7686), written and read in as described in the
-hand-off record under ``runs/``. Run ``r27`` is not signed off: setup misses by 0.029 ns inside
-the block, at 2 endpoints of the power squarer. Every check that reaches
-the chip passes (port budgets, hold, electrical, DRC and LVS), and the open
-items stand in ``signoff/pending``.
+run ``r28`` (commit 99ad53c), written and read in as described in the
+hand-off record under ``runs/``. Run ``r28`` is signed off (SIGNOFF PASS).
+The block's own clock report and utilization checks still fail, as listed
+in ``signoff/pending``; neither is at a port.
 
 Outline
 -------
@@ -33,7 +32,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r27`` (the same since ``r12``).
+are pin centres along the edge, as built in ``r28`` (the same since ``r12``).
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -136,7 +135,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_accum/g_bank[3].u_bank/bypass1[16]$_DFF_P_/CLK`` in ``r27``. The
+which is ``u_fft/stage[5].rotation.u_twiddle/imag_part[1][2]$_DFF_P_/CLK`` in ``r28``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -220,19 +219,19 @@ The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
 The clock pin has 19.3 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r27``, one corner per session.
+clock pin on the extracted parasitics of ``r28``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
 ====== ============================= ===================== =============================
-slow   1.499 to 2.191                1.695                 1.309 to 1.599
-fast   0.665 to 1.062                0.782                 0.610 to 0.744
+slow   1.499 to 2.188                1.694                 1.310 to 1.597
+fast   0.665 to 1.060                0.782                 0.610 to 0.743
 ====== ============================= ===================== =============================
 
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r27`` (0.692 ns at slow) is over the block's
+Note that the spread of ``r28`` (0.689 ns at slow) is over the block's
 own skew limit of 0.30 ns. The registers at the stream ports lie within
 sign-off's 0.5 ns port skew limit of the mean, but the chip should allow
 for that much at the block's edge.
@@ -278,7 +277,7 @@ strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
 The block used 0.08% (0.98 mV) of static drop on VSS and 0.07% (0.89 mV)
-on VDD at sign-off of ``r27``, with every TopMetal1 strap taken as a
+on VDD at sign-off of ``r28``, with every TopMetal1 strap taken as a
 source, at the workload's activity (80.46 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.89%, down to the straps.
@@ -313,7 +312,6 @@ What was not checked
   been run.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- Run ``r27`` misses setup by 0.029 ns inside the block (2 endpoints of
-  the power squarer), its clock tree is over the block's own skew and
+- The clock tree of run ``r28`` is over the block's own skew and
   insertion budgets, and bank 1's SRAM clock lead is under its own
   minimum (``signoff/pending``). None of these is at a port.

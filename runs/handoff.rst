@@ -303,3 +303,37 @@ hold and the earliest outputs. On a model written with the previous arcs
 (on the clock tree database of run r25b, placement parasitics) the check
 failed at both corners, with ``s_axis_tready`` early 345.6 ps over flat
 timing at slow and 191.6 ps at fast, and 73 figures over tolerance at slow.
+
+Views of r28
+------------
+
+``make signoff-checks`` ran ``make handoff HANDOFF_SPEF_DIR=build/signoff/full/parasitics``
+and ``make handoff-check`` on the final database of run r28, each corner's
+SPEF being the sign-off run's extraction of that corner. All 14 checks
+passed, with 210 figures judged at each corner, and every model figure
+lies within 0.9 ps of flat timing. The reference register of the port
+delays is ``u_fft/stage[5].rotation.u_twiddle/imag_part[1][2]$_DFF_P_/CLK``.
+
+.. code-block:: text
+
+   corner ports                        figure  model ns   flat ns  widest ps  port
+   slow   s_axis_tdata, tvalid, tlast  setup      0.628     0.628       -0.1  s_axis_tdata[22]
+   slow   s_axis_tdata, tvalid, tlast  hold       0.920     0.920        0.1  s_axis_tdata[8]
+   slow   m_axis_tready                setup      1.278     1.278        0.0  m_axis_tready
+   slow   m_axis_tready                hold       0.894     0.894        0.0  m_axis_tready
+   slow   s_axis_tready                late       3.193     3.193       -0.2  s_axis_tready
+   slow   s_axis_tready                early      2.706     2.706        0.0  s_axis_tready
+   slow   m_axis_tdata, tvalid, tlast  late       3.477     3.478       -0.9  m_axis_tdata[14]
+   slow   m_axis_tdata, tvalid, tlast  early      2.204     2.204       -0.2  m_axis_tdata[6]
+   slow   rst_n to the outputs         late       1.334     1.334       -0.6  m_axis_tlast
+   slow   rst_n to the outputs         early      0.816     0.816       -0.1  s_axis_tready
+   fast   s_axis_tdata, tvalid, tlast  setup      0.059     0.059       -0.1  s_axis_tdata[15]
+   fast   s_axis_tdata, tvalid, tlast  hold       0.432     0.432        0.1  s_axis_tdata[10]
+   fast   m_axis_tready                setup      0.339     0.339        0.0  m_axis_tready
+   fast   m_axis_tready                hold       0.532     0.532        0.0  m_axis_tready
+   fast   s_axis_tready                late       1.298     1.299       -0.3  s_axis_tready
+   fast   s_axis_tready                early      1.109     1.109        0.0  s_axis_tready
+   fast   m_axis_tdata, tvalid, tlast  late       1.528     1.528       -0.9  m_axis_tdata[6]
+   fast   m_axis_tdata, tvalid, tlast  early      0.957     0.957       -0.1  m_axis_tdata[15]
+   fast   rst_n to the outputs         late       0.551     0.552       -0.7  m_axis_tlast
+   fast   rst_n to the outputs         early      0.340     0.340        0.0  m_axis_tlast

@@ -54,3 +54,5 @@ r25c2,2026-12-28,32aa666 (r25 scan database),placement trial (4-iteration global
 r25b,2026-12-28,5505944 (clean checkout; make signoff),global routing after repair (stopped in detailed routing),-4.12,-50.59,-0.16,0,not run,2823961
 r26,2026-12-28,32aa666 (clean checkout; make signoff),global routing (stopped in setup repair: stage 5 twiddle split across the island row),-5.77,-305.5,-0.18,0,not run,2823961
 r27,2026-12-28,35a7686 (clean checkout; make signoff; 85e6057 before the sign-off step),sign-off of the routed layout (SIGNOFF FAIL: slack only; setup -0.029 ns at 2 endpoints),-0.029,-0.046,0.052,0,0,2823961
+r27s,2026-12-28,bff6070 (r27's ECO round 2 database; make eco3),ECO round 3 trial (4 capture clocks delayed; signoff --only slack clocks electrical structure equiv: all pass),0.055,0.000,0.053,0,0,2823961
+r28,2026-12-28,99ad53c (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF PASS; databases to ECO round 2 equal to run r27's),0.055,0.000,0.053,0,0,2823961
