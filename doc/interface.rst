@@ -393,7 +393,8 @@ The request completes within 200 cycles, plus 32 cycles for each readout
 packet sent in between, of the latest of these events:
 
 - the ``MEMTEST`` write;
-- the last beat of the discard echo;
+- the last beat of the discard echo, or the last zero of its fill if it is
+  short;
 - the end of the last output stall, which is the last cycle with
   ``m_axis_tvalid`` high and ``m_axis_tready`` low;
 - the end of the clear, for a request made while ``CLEARING`` is set.
