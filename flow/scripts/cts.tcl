@@ -290,6 +290,193 @@ foreach inst [$block getInsts] {
 }
 puts "cts: hung $strays registers at their branch's common depth"
 
+# The SRAMs block Metal1 to Metal4, so a clock wire whose every L-shaped route crosses one is routed round it,
+# while the placement estimate that the balance below reads runs straight across (runs r22 and r28: leaf nets of
+# the bank stack extracted at 5 to 9 times their estimate). Macros that touch are merged into one obstacle, since
+# no wire passes between them.
+proc macro_obstacles {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset result $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  # Pins on a macro's edge stand just inside its box
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  return [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 + $margin}] [expr {$y0 + $margin}] [expr {$x1 - $margin}] [expr {$y1 - $margin}]
+  }]
+}
+
+# The obstacle that a straight horizontal or vertical segment passes through, or an empty list
+proc segment_obstacle {x0 y0 x1 y1 obstacles} {
+  foreach box $obstacles {
+    lassign $box a0 b0 a1 b1
+    if {$y0 == $y1} {
+      if {$b0 < $y0 && $y0 < $b1 && min($x0, $x1) < $a1 && max($x0, $x1) > $a0} {
+        return $box
+      }
+    } elseif {$a0 < $x0 && $x0 < $a1 && min($y0, $y1) < $b1 && max($y0, $y1) > $b0} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# The obstacle that both L-shaped routes between two points cross, or an empty list
+proc route_obstacle {x0 y0 x1 y1 obstacles} {
+  set first [segment_obstacle $x0 $y0 $x1 $y0 $obstacles]
+  if {$first eq ""} {
+    set first [segment_obstacle $x1 $y0 $x1 $y1 $obstacles]
+  }
+  if {$first eq ""} {
+    return {}
+  }
+  set second [segment_obstacle $x0 $y0 $x0 $y1 $obstacles]
+  if {$second eq ""} {
+    set second [segment_obstacle $x0 $y1 $x1 $y1 $obstacles]
+  }
+  if {$second eq ""} {
+    return {}
+  }
+  return $first
+}
+
+# Wire length between two points in dbu, round the obstacle that blocks both L-shaped routes
+proc route_distance {x0 y0 x1 y1 obstacles} {
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set box [route_obstacle $x0 $y0 $x1 $y1 $obstacles]
+  if {$box eq ""} {
+    return $distance
+  }
+  lassign $box a0 b0 a1 b1
+  set detours {}
+  foreach edge [list $a0 $a1] {
+    lappend detours [expr {abs($x0 - $edge) + abs($x1 - $edge) + abs($y1 - $y0)}]
+  }
+  foreach edge [list $b0 $b1] {
+    lappend detours [expr {abs($y0 - $edge) + abs($y1 - $edge) + abs($x1 - $x0)}]
+  }
+  return [expr {max($distance, [tcl::mathfunc::min {*}$detours])}]
+}
+
+# Place of an instance pin: its pin box's centre for a macro, else the cell's origin
+proc iterm_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [$inst getLocation]
+}
+
+# Move every clock buffer with at least half of its loads across an obstacle to the middle of its loads, where no load
+# is across, from the leaves up, so that the crossing moves to the net above, where one wire crosses instead of one
+# for each branch. A buffer with loads on both sides of an obstacle stays.
+proc move_across_obstacles {root obstacles} {
+  set levels {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set next {}
+    set buffers {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master_name]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend buffers $inst
+            lappend next $output
+          }
+        } elseif {[string match sg13g2_*lgcp* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    lappend levels $buffers
+    set pending $next
+  }
+  set moved 0
+  foreach buffers [lreverse $levels] {
+    foreach inst $buffers {
+      lassign [$inst getLocation] x y
+      set points {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend points [iterm_point $iterm]
+        }
+      }
+      if {[llength $points] == 0} {
+        continue
+      }
+      set crossing 0
+      foreach point $points {
+        if {[route_obstacle $x $y {*}$point $obstacles] ne ""} {
+          incr crossing
+        }
+      }
+      if {2 * $crossing < [llength $points]} {
+        continue
+      }
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set clear 1
+      foreach box $obstacles {
+        lassign $box a0 b0 a1 b1
+        if {$a0 < $centre_x && $centre_x < $a1 && $b0 < $centre_y && $centre_y < $b1} {
+          set clear 0
+        }
+      }
+      foreach point $points {
+        if {[route_obstacle $centre_x $centre_y {*}$point $obstacles] ne ""} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+set obstacles [macro_obstacles $block]
+puts "cts: [llength $obstacles] macro obstacles"
+set moved [move_across_obstacles [[$block findBTerm clk_core] getNet] $obstacles]
+puts "cts: moved $moved clock buffers across a macro to their loads"
+
 # Put the root buffer of each gated branch beside its clock gate, which has a drive strength of one, and in the gate's fence
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -537,7 +724,7 @@ for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
       if {$net eq $old_net || $net in $branch_nets || [llength [$net getITerms]] > $cts_cluster_size} {
         continue
       }
-      set distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($dbu)}]
+      set distance [expr {[route_distance $x $y $branch_x $branch_y $obstacles] / double($dbu)}]
       set cost [expr {abs($arrival - $wanted) + $distance * $gate_tap_cost_per_um}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -682,7 +869,7 @@ dict for {name pins} $macros {
     if {($faces_north && $y < [$macro_box yMax]) || (!$faces_north && $y > [$macro_box yMin])} {
       continue
     }
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set distance [expr {[route_distance $x $y $pin_x $pin_y $obstacles] / double($dbu)}]
     set cost [expr {abs($arrival + $sram_buffer_delay - $target) + $distance * $sram_tap_cost_per_um}]
     if {$cost < $best_cost} {
       set best_cost $cost

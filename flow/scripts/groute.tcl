@@ -35,6 +35,7 @@ set overflow [route_globally $congestion_iterations $reports/route_congestion.rp
 stop_on_overflow $overflow $overflow_allowed $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 puts "route: after global routing"
+report_clock_arrivals "global routing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -68,6 +69,7 @@ if {$congested} {
 dump_congestion $reports/route_congestion.csv
 estimate_parasitics -global_routing
 puts "route: after repair at global routing"
+report_clock_arrivals "repair at global routing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -30,7 +30,7 @@ set gate_balance_passes 3
 set gate_tap_cost_per_um 0.0002
 
 # The SRAM clock pins are hung on a tree net that leads the mean register arrival by this much at the slow corner (ns)
-set sram_clock_lead 0.30
+set sram_clock_lead 0.35
 
 # Each SRAM gets a buffer of its own beside its tap. Tap choice counts this much for the buffer and its wire (ns),
 # and each um from the SRAM clock pin to the tap's driver as this much lead error (ns).
