@@ -8,9 +8,12 @@
 # own paths shows it safe: the endpoint gains, every path that the register launches keeps the setup margin at
 # the slow corner, and every hold check into the register keeps the hold margin at both corners.
 
-# The cell, the registers that are tried, and the number of registers that are tried at most
+# The cell, and the number of registers that are tried at most
 set skew_buffer_cell sg13g2_buf_1
 set skew_candidates 20
+
+# The most buffers in a chain on one clock pin
+set skew_depth 3
 
 # The worst slack of the paths of one kind and corner through the given arguments of find_timing_paths, or
 # "none" if no such path is timed
@@ -70,54 +73,61 @@ proc skew_undo {inst} {
   odb::dbNet_destroy $output
 }
 
-# Delay the capture clock of each register short of the setup limit where that is safe; return the kept buffers
+# Delay the capture clock of each register short of the setup limit where that is safe; return the kept buffers.
+# A register still short after a kept buffer gets one more, up to skew_depth in a chain, under the same checks.
 proc delay_capture_clocks {setup_limit setup_margin hold_margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set kept {}
   set count 0
   foreach register [skew_registers $setup_limit $::skew_candidates] {
-    set before [skew_figures $register]
-    set clock_pin [sta::sta_to_db_pin [get_pins $register/CLK]]
-    set leaf [$clock_pin getNet]
-    if {[$leaf getSigType] ne "CLOCK"} {
-      puts "eco: skew: $register: clock pin on [$leaf getName], not a clock net, left alone"
-      continue
-    }
-    lassign [[$clock_pin getInst] getLocation] x y
-    insert_buffer -load_pins [get_pins $register/CLK] -buffer_cell $::skew_buffer_cell -buffer_name eco_skew_$count \
-      -net_name eco_skew_net_$count -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr count
-    set net [$clock_pin getNet]
-    $net setSigType CLOCK
-    set inst [$net getFirstOutput]
-    if {$inst ne "NULL"} {
-      set inst [$inst getInst]
-    }
-    set after [skew_figures $register]
-    set reasons {}
-    if {[dict get $after end] eq "none" || [dict get $after end] <= [dict get $before end]} {
-      lappend reasons "no gain at the endpoint"
-    }
-    if {[dict get $after launch] ne "none" && [dict get $after launch] < $setup_margin} {
-      lappend reasons "launched paths under the setup margin"
-    }
-    foreach corner {fast slow} {
-      set hold [dict get $after hold_$corner]
-      if {$hold ne "none" && $hold < $hold_margin} {
-        lappend reasons "hold under the margin at $corner"
+    for {set depth 1} {$depth <= $::skew_depth} {incr depth} {
+      set before [skew_figures $register]
+      if {$depth > 1 && ([dict get $before end] eq "none" || [dict get $before end] >= $setup_limit)} {
+        break
       }
-    }
-    set figures [join [lmap name {end launch hold_fast hold_slow} {
-      format "%s %s to %s" $name [skew_ns [dict get $before $name]] [skew_ns [dict get $after $name]]}] ", "]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::skew_buffer_cell} {
-      error "eco: skew: no buffer found on the clock pin of $register"
-    } elseif {[llength $reasons]} {
-      skew_undo $inst
-      puts "eco: skew: $register: buffer taken out again ([join $reasons {, }]; $figures)"
-    } else {
-      lappend kept $inst
-      puts "eco: skew: $register: [$inst getName] kept ($figures)"
+      set clock_pin [sta::sta_to_db_pin [get_pins $register/CLK]]
+      set leaf [$clock_pin getNet]
+      if {[$leaf getSigType] ne "CLOCK"} {
+        puts "eco: skew: $register: clock pin on [$leaf getName], not a clock net, left alone"
+        break
+      }
+      lassign [[$clock_pin getInst] getLocation] x y
+      insert_buffer -load_pins [get_pins $register/CLK] -buffer_cell $::skew_buffer_cell -buffer_name eco_skew_$count \
+        -net_name eco_skew_net_$count -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+      set net [$clock_pin getNet]
+      $net setSigType CLOCK
+      set inst [$net getFirstOutput]
+      if {$inst ne "NULL"} {
+        set inst [$inst getInst]
+      }
+      set after [skew_figures $register]
+      set reasons {}
+      if {[dict get $after end] eq "none" || [dict get $after end] <= [dict get $before end]} {
+        lappend reasons "no gain at the endpoint"
+      }
+      if {[dict get $after launch] ne "none" && [dict get $after launch] < $setup_margin} {
+        lappend reasons "launched paths under the setup margin"
+      }
+      foreach corner {fast slow} {
+        set hold [dict get $after hold_$corner]
+        if {$hold ne "none" && $hold < $hold_margin} {
+          lappend reasons "hold under the margin at $corner"
+        }
+      }
+      set figures [join [lmap name {end launch hold_fast hold_slow} {
+        format "%s %s to %s" $name [skew_ns [dict get $before $name]] [skew_ns [dict get $after $name]]}] ", "]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::skew_buffer_cell} {
+        error "eco: skew: no buffer found on the clock pin of $register"
+      } elseif {[llength $reasons]} {
+        skew_undo $inst
+        puts "eco: skew: $register: buffer $depth taken out again ([join $reasons {, }]; $figures)"
+        break
+      } else {
+        lappend kept $inst
+        puts "eco: skew: $register: [$inst getName] kept as buffer $depth ($figures)"
+      }
     }
   }
   return $kept
