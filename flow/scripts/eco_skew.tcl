@@ -6,7 +6,7 @@
 # 24-gate path of the power squarer whose capture clock arrives 0.142 ns before its launch clock, while the paths
 # that those registers launch had about 3 ns to spare. The buffer is kept only where the timing of the register's
 # own paths shows it safe: the endpoint gains, every path that the register launches keeps the setup margin at
-# the slow corner, and every hold check into the register keeps the hold margin at both corners.
+# the slow corner, and every hold check into the register keeps skew_hold_limit at both corners.
 
 # The cell, and the number of registers that are tried at most
 set skew_buffer_cell sg13g2_buf_1
@@ -14,6 +14,11 @@ set skew_candidates 20
 
 # The most buffers in a chain on one clock pin
 set skew_depth 3
+
+# The hold slack at both corners that every check into a register must keep after a buffer (ns): under the repair
+# margin, since each buffer costs about 0.045 ns of hold at fast, and the hold repair that follows the delays works
+# on every check left under the margin; over the 0.053 ns at fast that run r28 signed off with
+set skew_hold_limit 0.06
 
 # The worst slack of the paths of one kind and corner through the given arguments of find_timing_paths, or
 # "none" if no such path is timed
