@@ -107,8 +107,8 @@ remove_fillers
 set eco_skew [expr {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)}]
 if {$eco_skew} {
   source flow/scripts/eco_skew.tcl
-  set skewed [delay_capture_clocks $setup_margin $setup_margin $skew_hold_limit]
-  puts "eco: [llength $skewed] clock buffers kept to delay capture clocks"
+  set skewed [delay_capture_clocks $setup_margin $setup_margin $hold_margin]
+  puts "eco: [llength $skewed] capture clocks delayed"
   puts "eco: setup worst slack at slow after the delays, estimated: [format %.3f [sta::worst_slack -max -corner slow]] ns"
 } else {
   # Hold the nets over 8 loads out of repair_design. Its fanout count is not sign-off's, and its buffers on the reset

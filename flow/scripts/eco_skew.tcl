@@ -80,7 +80,8 @@ proc skew_undo {inst} {
 
 # Delay the capture clock of each register short of the setup limit where that is safe; return the kept buffers.
 # A register still short after a kept buffer gets one more, up to skew_depth in a chain, under the same checks.
-proc delay_capture_clocks {setup_limit setup_margin hold_margin} {
+proc delay_capture_clocks {setup_limit setup_margin repair_hold_margin} {
+  set hold_limit [expr {min($repair_hold_margin, $::skew_hold_limit)}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set kept {}
@@ -117,8 +118,8 @@ proc delay_capture_clocks {setup_limit setup_margin hold_margin} {
       }
       foreach corner {fast slow} {
         set hold [dict get $after hold_$corner]
-        if {$hold ne "none" && $hold < $hold_margin} {
-          lappend reasons "hold under the margin at $corner"
+        if {$hold ne "none" && $hold < $hold_limit} {
+          lappend reasons "hold under [format %.2f $hold_limit] ns at $corner"
         }
       }
       set figures [join [lmap name {end launch hold_fast hold_slow} {
