@@ -56,3 +56,5 @@ r26,2026-12-28,32aa666 (clean checkout; make signoff),global routing (stopped in
 r27,2026-12-28,35a7686 (clean checkout; make signoff; 85e6057 before the sign-off step),sign-off of the routed layout (SIGNOFF FAIL: slack only; setup -0.029 ns at 2 endpoints),-0.029,-0.046,0.052,0,0,2823961
 r27s,2026-12-28,bff6070 (r27's ECO round 2 database; make eco3),ECO round 3 trial (4 capture clocks delayed; signoff --only slack clocks electrical structure equiv: all pass),0.055,0.000,0.053,0,0,2823961
 r28,2026-12-28,99ad53c (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF PASS; databases to ECO round 2 equal to run r27's),0.055,0.000,0.053,0,0,2823961
+r29t3,2026-12-28,0393a54 (r28's placed database; clock tree and global routing only),global routing trial of the mended clock tree (register skew 0.457 ns at slow on the global route; SRAM leads 0.222 to 0.422 ns),-0.02,-0.03,0.10,0,not run,2823961
+r29,2026-12-28,0393a54 (clean checkout; make signoff to ECO round 2) then 293c877 (make final; make signoff-checks),sign-off of the routed layout (SIGNOFF PASS; own clock report fails on skew 0.774 ns and insertion 2.250 ns; SRAM leads pass),0.030,0.000,0.067,0,0,2823961
