@@ -136,7 +136,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_fft/stage[5].rotation.u_twiddle/imag_part[1][2]$_DFF_P_/CLK`` in ``r28``. The
+which is ``u_parser/cfg_wdata[29]$_DFFE_PP_/CLK`` in ``r29``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 

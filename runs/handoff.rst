@@ -304,6 +304,40 @@ hold and the earliest outputs. On a model written with the previous arcs
 failed at both corners, with ``s_axis_tready`` early 345.6 ps over flat
 timing at slow and 191.6 ps at fast, and 73 figures over tolerance at slow.
 
+Views of r29
+------------
+
+``make signoff-checks`` ran ``make handoff HANDOFF_SPEF_DIR=build/signoff/full/parasitics``
+and ``make handoff-check`` on the final database of run r29, each corner's
+SPEF being the sign-off run's extraction of that corner. All 14 checks
+passed, with 210 figures judged at each corner, and every model figure
+lies within 0.9 ps of flat timing. The reference register of the port
+delays is ``u_parser/cfg_wdata[29]$_DFFE_PP_/CLK``.
+
+.. code-block:: text
+
+   corner ports                        figure  model ns   flat ns  widest ps  port
+   slow   s_axis_tdata, tvalid, tlast  setup      0.521     0.521       -0.1  s_axis_tdata[7]
+   slow   s_axis_tdata, tvalid, tlast  hold       0.868     0.868        0.1  s_axis_tdata[22]
+   slow   m_axis_tready                setup      1.425     1.425        0.0  m_axis_tready
+   slow   m_axis_tready                hold       0.485     0.485        0.0  m_axis_tready
+   slow   s_axis_tready                late       2.921     2.922       -0.4  s_axis_tready
+   slow   s_axis_tready                early      2.518     2.518        0.0  s_axis_tready
+   slow   m_axis_tdata, tvalid, tlast  late       3.438     3.438       -0.9  m_axis_tdata[23]
+   slow   m_axis_tdata, tvalid, tlast  early      2.184     2.185       -0.1  m_axis_tdata[60]
+   slow   rst_n to the outputs         late       1.321     1.321       -0.4  m_axis_tlast
+   slow   rst_n to the outputs         early      0.769     0.769       -0.1  s_axis_tready
+   fast   s_axis_tdata, tvalid, tlast  setup      0.014     0.014       -0.1  s_axis_tdata[25]
+   fast   s_axis_tdata, tvalid, tlast  hold       0.427     0.427        0.1  s_axis_tdata[2]
+   fast   m_axis_tready                setup      0.406     0.406        0.0  m_axis_tready
+   fast   m_axis_tready                hold       0.298     0.298        0.0  m_axis_tready
+   fast   s_axis_tready                late       1.224     1.224       -0.2  s_axis_tready
+   fast   s_axis_tready                early      1.059     1.059        0.0  s_axis_tready
+   fast   m_axis_tdata, tvalid, tlast  late       1.404     1.404       -0.9  m_axis_tdata[3]
+   fast   m_axis_tdata, tvalid, tlast  early      0.932     0.932       -0.2  m_axis_tdata[6]
+   fast   rst_n to the outputs         late       0.548     0.548       -0.7  m_axis_tlast
+   fast   rst_n to the outputs         early      0.323     0.324       -0.1  m_axis_tlast
+
 Views of r28
 ------------
 

@@ -217,7 +217,12 @@ Own checks and views
    reset_ports: PASSED (both corners)
    check_tm2: PASSED
    utilization: FAIL floorplan utilization 53.37% outside 51.0% to 53.0%
-   HANDOFF
+   handoff_check: PASSED (14 of 14; every model figure within 0.9 ps of flat timing)
+
+``make signoff-checks`` therefore ended with exit status 2: the
+sign-off run passed, and ``make own-checks`` failed on the clock report
+and utilization, which ``signoff/pending`` lists. The views and their
+read-in check are in the hand-off record, section "Views of r29".
 
 The SRAM lead part of the clock report passes at both corners. The
 latest register pin, 2.250 ns at slow and 1.004 ns at fast, is
@@ -239,7 +244,8 @@ Against r28 and the figures asked for
    register skew, slow (ns)                 0.629     0.689     0.774
    register skew, fast (ns)                 0.338     0.396     0.357
    insertion, slow (ns)                     2.134     2.188     2.250
-   least SRAM lead, slow / fast (ns)        0.156 / 0.051   0.098 / 0.038   0.242 / 0.123
+   least SRAM lead, slow (ns)               0.156     0.098     0.242
+   least SRAM lead, fast (ns)               0.051     0.038     0.123
    setup at slow, sign-off (ns)             +0.078    +0.055    +0.030
    hold at fast, sign-off (ns)              +0.098    +0.053    +0.067
    reset-ports hold at fast (ns)            -         0.300     0.284

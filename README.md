@@ -82,7 +82,7 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 | clock slew | 150 ps at register clock pins, typical corner | met | r29 sign-off (clocks) |
 | antennas | kit rule | no net over the ratio | r29 sign-off |
 | DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 79 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r29 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every setup, hold, latest and earliest figure at both corners (tolerances 20 ps and 10 ps) | r28 |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every setup, hold, latest and earliest figure at both corners (tolerances 20 ps and 10 ps) | r29 |
 | sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS: 29 checks pass, none open | r29 |
 
 ## Open items
