@@ -87,7 +87,9 @@ register pins as the clock report:
 Trial t2 moved 30 buffers to the place on a 20 um grid from which the
 fewest loads are across; the crossing then moved to a level-5 net in
 the corridor between the stacks, which the router took round as well,
-and bank 2's SRAM fell to a lead of 0.008 ns. It was dropped. Trial t3's
+and bank 2's SRAM fell to a lead of 0.008 ns. It was dropped, and its
+code was not committed; t1 and t3 ran the code of 0393a54, t1 with the
+SRAM aim of 0.30 ns. Trial t3's
 global routing repair ended at setup -0.02 ns, hold +0.10 ns and TNS
 -0.03 ns, as r28's did. The fast corner, detailed routing and sign-off
 were not run on the trials; r29 is the record.
