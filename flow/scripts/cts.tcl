@@ -87,6 +87,7 @@ proc split_loads {iterms limit} {
 # Give every clock net over the fanout limit a buffer for each group of its loads
 set pending [list [[$block findBTerm clk_core] getNet]]
 set split_nets 0
+set root_copies 0
 while {[llength $pending]} {
   set pending [lassign $pending net]
   if {$net eq "NULL"} {
@@ -105,6 +106,35 @@ while {[llength $pending]} {
   if {[llength $loads] <= $cts_cluster_size} {
     continue
   }
+  # On the root net below a clock gate, give each further group of loads a copy of the root buffer on the gate's
+  # output, instead of a buffer level below the root, which would make the gated branch one buffer later than the
+  # free tree
+  set driver [$net getFirstOutput]
+  set gate_root 0
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set upstream_driver [$upstream getFirstOutput]
+    set gate_root [expr {$upstream_driver ne "NULL" && [llength [$upstream getITerms]] == 2
+      && [string match sg13g2_*lgcp* [[[$upstream_driver getInst] getMaster] getName]]}]
+  }
+  if {$gate_root} {
+    set groups [split_loads $loads $cts_cluster_size]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_gate_root_$root_copies]
+      set output [odb::dbNet_create $block clknet_gate_root_$root_copies]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $upstream
+      [$copy findITerm X] connect $output
+      $copy setLocation {*}[[$driver getInst] getLocation]
+      $copy setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr root_copies
+    }
+    continue
+  }
   foreach group [split_loads $loads $cts_cluster_size] {
     set x 0
     set y 0
@@ -121,7 +151,7 @@ while {[llength $pending]} {
   }
   incr split_nets
 }
-puts "cts: split $split_nets clock nets over $cts_cluster_size loads"
+puts "cts: split $split_nets clock nets over $cts_cluster_size loads, and copied $root_copies root buffers on clock gate outputs"
 
 # Hang every register of a branch at the branch's common depth, so that each has as many buffers above it as
 # the rest. The tree builder leaves a few registers on trunk nets, and a gate moved off a delay chain leaves
@@ -477,18 +507,20 @@ puts "cts: [llength $obstacles] macro obstacles"
 set moved [move_across_obstacles [[$block findBTerm clk_core] getNet] $obstacles]
 puts "cts: moved $moved clock buffers across a macro to their loads"
 
-# Put the root buffer of each gated branch beside its clock gate, which has a drive strength of one, and in the gate's fence
+# Put the root buffers of each gated branch beside its clock gate, which has a drive strength of one, and in the gate's
+# fence
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set buffer [[lindex $loads 0] getInst]
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] addInst $buffer
+  foreach iterm [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]] {
+    set buffer [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $buffer
+      }
     }
   }
 }
@@ -773,20 +805,30 @@ proc size_to_target {inst sizes names target} {
   return [expr {$best ne $original}]
 }
 
-# Size the root buffer of each gated branch, the one beside its gate, to bring the branch nearest the free mean
+# The root buffers of the gated branches, the ones on the gates' outputs
+proc gate_root_buffers {gates} {
+  set buffers {}
+  foreach gate $gates {
+    foreach iterm [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
+}
+
+# Size each root buffer of each gated branch, beside its gate, to bring the registers below it nearest the free mean
 lassign [clock_branch $root_net] free_registers free_nets
 set free_mean [mean_arrival $free_registers]
 set trimmed 0
-foreach gate $gates {
-  set loads [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set buffer [[lindex $loads 0] getInst]
+foreach buffer [gate_root_buffers $gates] {
   set registers [lindex [clock_branch [[$buffer findITerm X] getNet]] 0]
-  incr trimmed [size_to_target $buffer $cts_balance_sizes $registers $free_mean]
+  if {[llength $registers]} {
+    incr trimmed [size_to_target $buffer $cts_balance_sizes $registers $free_mean]
+  }
 }
-puts "cts: resized the root buffer of $trimmed gated branches"
+puts "cts: resized $trimmed root buffers of gated branches"
 
 # Hang again the registers that a moved gate left on a delay chain, and balance the free tree again, since the gates
 # and their wires load the taps
