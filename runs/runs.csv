@@ -58,3 +58,4 @@ r27s,2026-12-28,bff6070 (r27's ECO round 2 database; make eco3),ECO round 3 tria
 r28,2026-12-28,99ad53c (clean checkout; make signoff),sign-off of the routed layout (SIGNOFF PASS; databases to ECO round 2 equal to run r27's),0.055,0.000,0.053,0,0,2823961
 r29t3,2026-12-28,0393a54 (r28's placed database; clock tree and global routing only),global routing trial of the mended clock tree (register skew 0.457 ns at slow on the global route; SRAM leads 0.222 to 0.422 ns),-0.02,-0.03,0.10,0,not run,2823961
 r29,2026-12-28,0393a54 (clean checkout; make signoff to ECO round 2) then 293c877 (make final; make signoff-checks),sign-off of the routed layout (SIGNOFF PASS; own clock report fails on skew 0.774 ns and insertion 2.250 ns; SRAM leads pass),0.030,0.000,0.067,0,0,2823961
+r30t6,2026-12-28,5932237 (r29's placed database; clock tree and global routing only),global routing trial of the gated branches without a level of their own (register skew 0.473 ns at slow on the global route; u_fft/last_clk 0.095 ns after the register mean against 0.230 ns),0.05,0.00,0.10,0,not run,2823961
