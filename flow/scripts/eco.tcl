@@ -1,6 +1,7 @@
 # Routed ECO
 
 set ::clock_tree_built 1
+set ::constraints_after_extraction 1
 source flow/scripts/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
@@ -82,6 +83,7 @@ proc changed_nets {cells_before nets_before} {
 # a source it falls back to wire load models and cannot buffer (RSZ-0075), and estimate_parasitics itself would
 # replace the extracted wires.
 read_extracted $::env(STAGE_INPUT) $reports/${::eco_prefix}_before
+read_constraints
 est::set_parasitics_src placement
 set before [eco_figures "before the ECO" $reports/${::eco_prefix}_limits_before.rpt]
 check_antennas -report_file $reports/${::eco_prefix}_antennas_before.rpt

@@ -2,6 +2,7 @@
 # extracted wires (ECO_TASK=judge). Figures go to ECO_RESULT.
 
 set ::clock_tree_built 1
+set ::constraints_after_extraction [expr {$::env(ECO_TASK) eq "judge"}]
 source flow/scripts/open.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
@@ -50,6 +51,7 @@ switch -- $::env(ECO_TASK) {
   }
   judge {
     read_extracted $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    read_constraints
     report_checks -path_delay max -group_path_count 20 -format end > $reports/${::eco_prefix}_after_ends.rpt
     report_checks -path_delay max -fields {fanout cap slew} -digits 3 > $reports/${::eco_prefix}_after_setup.rpt
     report_checks -path_delay min -fields {fanout cap slew} -digits 3 > $reports/${::eco_prefix}_after_hold.rpt

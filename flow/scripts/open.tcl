@@ -20,16 +20,26 @@ set tech [ord::get_db_tech]
 
 # Read the constraints, stopping on any name that matches nothing. The body is a string because
 # with_output_to_variable runs it in a scope of its own and returns a Tcl error as its result.
-set sdc_result [with_output_to_variable sdc_messages "read_sdc $::env(FLOW_SDC)"]
-puts -nonewline $sdc_messages
-if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
-  error "stage: $::env(FLOW_SDC) does not read cleanly $sdc_result"
+proc read_constraints {} {
+  set sdc_result [with_output_to_variable sdc_messages "read_sdc $::env(FLOW_SDC)"]
+  puts -nonewline $sdc_messages
+  if {$sdc_result ne "" || [regexp {WARNING|ERROR} $sdc_messages]} {
+    error "stage: $::env(FLOW_SDC) does not read cleanly $sdc_result"
+  }
+
+  # Free scan_mode, so that repair also sees the reset bypass. Keep scan_en low as the SDC holds it: the scan
+  # paths into SCD are timed for hold all the same, and scan_en switches only under the tester's shift timing,
+  # so timing it at the functional period made repair chase its 6,700-load net (run r12).
+  unset_case_analysis [get_ports scan_mode]
 }
 
-# Free scan_mode, so that repair also sees the reset bypass. Keep scan_en low as the SDC holds it: the scan
-# paths into SCD are timed for hold all the same, and scan_en switches only under the tester's shift timing,
-# so timing it at the functional period made repair chase its 6,700-load net (run r12).
-unset_case_analysis [get_ports scan_mode]
+# The port budgets are set against the register nearest the mean clock arrival, chosen on the parasitics read
+# when the SDC is read. A session that times extracted wires (::constraints_after_extraction) reads the SDC
+# after the extraction, as sign-off does: read on the bare netlist, the routed ECO's choice moved by 0.10 ns
+# between its sessions, and its third round read m_axis_tready to u_readout/rep_full 0.12 ns worse (run r30).
+if {![info exists ::constraints_after_extraction] || !$::constraints_after_extraction} {
+  read_constraints
+}
 
 # Wire parasitics for the estimates: the platform's figures, then each layer's and cut's fitted to sign-off's
 # extraction, at both corners. The platform's read Metal5 at half its capacitance and the cuts at a tenth of their
