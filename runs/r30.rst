@@ -11,7 +11,9 @@ three skew buffers of the third ECO round, which setup needed because
 the power squarer's launch clock, below the clock gate of
 ``u_fft/last_clk``, arrived late. This record holds the cause, the trials
 at global routing (t5 and t6) and the run that builds the mended tree
-from a clean checkout (r30).
+from a clean checkout (r30), which signed off at +0.009 ns because the
+third ECO round was rejected, and the cause of that rejection (trial
+t7). Run r31 builds the mended ECO from a clean checkout (runs/r31.rst).
 
 The cause on r29's layout
 -------------------------
@@ -107,4 +109,94 @@ Variants tried on t5's database and dropped; none was committed:
   the two halves of stage 2's branch then read 0.19 ns apart.
 
 The fast corner, detailed routing and sign-off were not run on the
-trials; r30 is the record.
+trials; the run r30 below is their record.
+
+How r30 ran
+-----------
+
+``make signoff`` ran from a clean clone of commit 5932237, with build/ a
+link to an empty folder under /var/cache, on 12 threads, from 23:35, on
+a machine that routes about twice as fast as the one of r29 (same
+tools). The databases to global routing have the md5 sums of trial t6
+(6_cts.odb, 7_1_groute.odb). Stage ends, from the databases' times:
+
+.. code-block:: text
+
+   stage                       end       minutes
+   synthesis to placement      23:43        8
+   clock tree                  23:46        3
+   global routing              23:49        3
+   detailed routing            00:11       22
+   ECO round 1                 00:23       12   (kept: setup -0.171 to -0.141 ns, hold at fast 0.029 to 0.073 ns)
+   ECO round 2                 00:31        8   (kept: -0.141 to +0.009 ns)
+   ECO round 3                 00:38        7   (rejected: +0.009 to -0.004 ns)
+   final and GDS               00:38        0
+
+In the third round the useful-skew step kept one buffer on each of
+four capture clocks (``u_power/im_high_low[15]`` and ``[14]``,
+``u_accum/g_bank[3].u_bank/bypass1[5]``, ``u_power/pwr_value[19]``) and
+estimated +0.063 ns, but the round's extraction read -0.004 ns at
+``u_readout/rep_full``, whose path starts at the input ``m_axis_tready``,
+and the round wrote its input unchanged. The final database is the
+second round's.
+
+Sign-off of r30
+---------------
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 116 s
+   PASS  clocks       10 of 10 items passed, 186 s
+   PASS  ir           2 of 2 items passed, 452 s
+   PASS  lvs          12 of 12 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 1975 s
+   figures: ... wire_length_um=3.6111e+06 power_mw=79.847 period_ns=7.27 setup_slack_ns=0.008722 hold_slack_ns=0.074716 ...
+   SIGNOFF PASS havre_esp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup endpoints are those that the third round would have
+delayed: ``im_high_low[15]`` +0.009, ``[14]`` +0.014, ``bypass1[5]``
++0.042 and ``pwr_value[19]`` +0.047 ns. Static drop is 0.07% (0.79 mV)
+on VSS and 0.05% (0.66 mV) on VDD at the workload's 79.85 mW.
+
+Own checks of r30:
+
+.. code-block:: text
+
+   clock_report: slow  registers insertion min 1.557 mean 1.722 max 2.026 ns, skew 0.469 ns
+   clock_report: slow  SRAMs     insertion min 1.316 mean 1.411 max 1.515 ns, lead on the register mean 0.207 to 0.406 ns
+   clock_report: fast  registers insertion min 0.708 mean 0.800 max 0.982 ns, skew 0.274 ns
+   clock_report: fast  SRAMs     insertion min 0.613 mean 0.643 max 0.694 ns, lead on the register mean 0.106 to 0.187 ns
+   reset_ports: m_axis_tvalid  max  arrival   4.398 ns  required   5.151 ns  slack   0.753 ns   (slow, the worst setup)
+   reset_ports: s_axis_tready  min  arrival   1.074 ns  required   0.789 ns  slack   0.285 ns   (fast, the worst hold)
+   utilization: FAIL floorplan utilization 53.37% outside 51.0% to 53.0%
+   handoff_check: PASSED (14 of 14)
+
+The clock report fails only on the own budgets (skew 0.30 and 0.17 ns,
+insertion 2.0 ns); the skew, the insertion and every SRAM lead are
+inside the figures of run r23 (0.629 ns, 0.338 ns, 2.134 ns, leads of at
+least 0.10 and 0.05 ns). The latest register pins (2.026 ns at slow, a
+probe on the sign-off extraction) are ``u_readout/packer_beat``
+registers on the free-tree leaf net ``clknet_leaf_333_clk_core_regs``.
+Setup (+0.009 against r28's +0.055 ns) and both reset-ports figures
+(0.753 against 0.766 ns, 0.285 against 0.300 ns) are worse than r28's.
+
+Why the third round was rejected (trial t7)
+-------------------------------------------
+
+The functional SDC sets every port budget against the register clock
+pin nearest the mean register arrival, which it chooses when it is read,
+on whatever parasitics the session holds. The ECO's sessions read it on
+the bare netlist, before the extraction, so the choice rested on cell
+delays alone and moved when the third round added four buffers: on the
+same path (data delay 2.80 ns in the second round's table and 2.83 ns in
+the third's), the reference clock read 1.70 ns in the second round's
+judging session and 1.80 ns in the third's, which took ``rep_full`` from
++0.12 to -0.004 ns. Sign-off reads its extraction before the SDC; on
+r30 its reference (``u_fft/stage[5].u_butterfly/out_re[1]``) reads
+1.722 ns at slow.
+
+Commit 6505ae2 lets the ECO's main and judging sessions read the SDC
+after the extraction. Trial t7 ran the third round of that commit on
+r30's second-round database (THREADS=10): it made the same four buffers
+(estimate +0.063 ns), and its extraction read +0.069 ns, so the round
+was kept. t7 was not routed further or signed off; r31 is its record.

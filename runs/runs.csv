@@ -59,3 +59,5 @@ r28,2026-12-28,99ad53c (clean checkout; make signoff),sign-off of the routed lay
 r29t3,2026-12-28,0393a54 (r28's placed database; clock tree and global routing only),global routing trial of the mended clock tree (register skew 0.457 ns at slow on the global route; SRAM leads 0.222 to 0.422 ns),-0.02,-0.03,0.10,0,not run,2823961
 r29,2026-12-28,0393a54 (clean checkout; make signoff to ECO round 2) then 293c877 (make final; make signoff-checks),sign-off of the routed layout (SIGNOFF PASS; own clock report fails on skew 0.774 ns and insertion 2.250 ns; SRAM leads pass),0.030,0.000,0.067,0,0,2823961
 r30t6,2026-12-28,5932237 (r29's placed database; clock tree and global routing only),global routing trial of the gated branches without a level of their own (register skew 0.473 ns at slow on the global route; u_fft/last_clk 0.095 ns after the register mean against 0.230 ns),0.05,0.00,0.10,0,not run,2823961
+r30,2026-12-28,5932237 (clean checkout; make signoff),sign-off of the mended clock tree (SIGNOFF PASS; skew 0.469/0.274 ns and insertion 2.026 ns; SRAM leads 0.207 and 0.106 ns; third ECO round rejected on a moved port reference),0.009,0.000,0.075,0,0,2823961
+r30t7,2026-12-29,6505ae2 (r30's second-round database; ECO round 3 only),third ECO round with the constraints read after the extraction (kept; four capture-clock buffers),0.069,0.0,0.075,0,not run,2823961
