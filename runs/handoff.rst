@@ -304,6 +304,42 @@ hold and the earliest outputs. On a model written with the previous arcs
 failed at both corners, with ``s_axis_tready`` early 345.6 ps over flat
 timing at slow and 191.6 ps at fast, and 73 figures over tolerance at slow.
 
+Views of r31
+------------
+
+``make signoff-checks`` (called by ``make signoff``) ran ``make handoff
+HANDOFF_SPEF_DIR=build/signoff/full/parasitics`` and ``make
+handoff-check`` on the final database of run r31, each corner's SPEF
+being the sign-off run's extraction of that corner. All 14 checks
+passed, with 210 figures judged at each corner, and every model figure
+lies within 0.9 ps of flat timing. The routed netlist links 69,486
+instances. The reference register of the port delays is
+``u_parser/reply_addr[1][4]$_DFF_P_/CLK``.
+
+.. code-block:: text
+
+   corner ports                        figure  model ns   flat ns  widest ps  port
+   slow   s_axis_tdata, tvalid, tlast  setup      0.496     0.496       -0.1  s_axis_tdata[2]
+   slow   s_axis_tdata, tvalid, tlast  hold       0.950     0.950        0.0  s_axis_tdata[31]
+   slow   m_axis_tready                setup      1.565     1.565        0.0  m_axis_tready
+   slow   m_axis_tready                hold       0.329     0.329        0.0  m_axis_tready
+   slow   s_axis_tready                late       3.128     3.129       -0.4  s_axis_tready
+   slow   s_axis_tready                early      2.665     2.665       -0.1  s_axis_tready
+   slow   m_axis_tdata, tvalid, tlast  late       3.635     3.636       -0.9  m_axis_tdata[45]
+   slow   m_axis_tdata, tvalid, tlast  early      2.229     2.229       -0.1  m_axis_tdata[62]
+   slow   rst_n to the outputs         late       1.344     1.345       -0.5  m_axis_tlast
+   slow   rst_n to the outputs         early      0.783     0.784       -0.1  s_axis_tready
+   fast   s_axis_tdata, tvalid, tlast  setup      0.008     0.008       -0.1  s_axis_tdata[10]
+   fast   s_axis_tdata, tvalid, tlast  hold       0.461     0.461       -0.1  s_axis_tdata[10]
+   fast   m_axis_tready                setup      0.431     0.431        0.0  m_axis_tready
+   fast   m_axis_tready                hold       0.297     0.297        0.0  m_axis_tready
+   fast   s_axis_tready                late       1.286     1.286       -0.4  s_axis_tready
+   fast   s_axis_tready                early      1.103     1.103        0.0  s_axis_tready
+   fast   m_axis_tdata, tvalid, tlast  late       1.500     1.501       -0.8  m_axis_tdata[60]
+   fast   m_axis_tdata, tvalid, tlast  early      0.971     0.971       -0.2  m_axis_tdata[3]
+   fast   rst_n to the outputs         late       0.557     0.557       -0.7  m_axis_tlast
+   fast   rst_n to the outputs         early      0.330     0.330       -0.1  s_axis_tready
+
 Views of r29
 ------------
 

@@ -211,4 +211,4 @@ SDC of commit 7c18211, which bounds ``rst_n`` only by its one-period
 On the RTL of commit 7c18211, where the outputs fall through the port
 registers' clear-to-Q arcs, which OpenSTA does not time, the check finds
 no path at all, so it fails there too. The figures of the final database
-are in the run record of r29.
+are in the run record of r31.

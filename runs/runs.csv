@@ -61,3 +61,4 @@ r29,2026-12-28,0393a54 (clean checkout; make signoff to ECO round 2) then 293c87
 r30t6,2026-12-28,5932237 (r29's placed database; clock tree and global routing only),global routing trial of the gated branches without a level of their own (register skew 0.473 ns at slow on the global route; u_fft/last_clk 0.095 ns after the register mean against 0.230 ns),0.05,0.00,0.10,0,not run,2823961
 r30,2026-12-28,5932237 (clean checkout; make signoff),sign-off of the mended clock tree (SIGNOFF PASS; skew 0.469/0.274 ns and insertion 2.026 ns; SRAM leads 0.207 and 0.106 ns; third ECO round rejected on a moved port reference),0.009,0.000,0.075,0,0,2823961
 r30t7,2026-12-29,6505ae2 (r30's second-round database; ECO round 3 only),third ECO round with the constraints read after the extraction (kept; four capture-clock buffers),0.069,0.0,0.075,0,not run,2823961
+r31,2026-12-29,6505ae2 (clean checkout; make signoff),sign-off of the mended clock tree and ECO (SIGNOFF PASS; skew 0.468/0.273 ns and insertion 2.026 ns; SRAM leads 0.209 and 0.107 ns; third ECO round kept with three capture-clock buffers),0.060,0.000,0.073,0,0,2823961

@@ -9,9 +9,9 @@ science data formatter on a 64-bit AXI4-Stream output. It is hardened as
 one flat block, `havre_esp`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros.
 
-![Placed cells by unit, run r29](doc/images/havre_esp_units.png)
+![Placed cells by unit, run r31](doc/images/havre_esp_units.png)
 
-The picture shows the routed block of run r29 with its
+The picture shows the routed block of run r31 with its
 cells coloured by unit, drawn from the final DEF by
 `scripts/unit_picture.py` (`make unit-picture`): the two FFT delay lines
 and the slice table in a row along the north edge, the reference table
@@ -20,36 +20,33 @@ two islands east of the centre, each bank's datapath in the band on its
 own pin edge. The FFT (teal) fills most of the core; the readout (pink)
 and the accumulator's shared logic (purple) sit between the islands and
 the stream pins, and the mixer under the first delay line. The global
-routing congestion map of run r29 is doc/images/havre_esp_congestion.png
+routing congestion map of run r31 is doc/images/havre_esp_congestion.png
 (mean 72.4%, no cell over 100%), and the records are runs/r25.rst (runs
-r25 to r26), runs/r27.rst, runs/r28.rst and runs/r29.rst.
+r25 to r26), runs/r27.rst to runs/r31.rst.
 
-![Routed layout, run r29](doc/images/havre_esp_routed.png)
+![Routed layout, run r31](doc/images/havre_esp_routed.png)
 
-The routed layout of run r29, drawn by KLayout from the GDS by
+The routed layout of run r31, drawn by KLayout from the GDS by
 `scripts/picture.py` (`make picture`), each layer from Metal1 to
 TopMetal1 in a colour of its own (Metal2 red, Metal3 green, Metal4
 orange, Metal5 light blue, TopMetal1 grey).
 
-The block is **signed off** at the present RTL. Run r29 rebuilt every
-stage from synthesis to the second ECO round from a clean checkout of
-commit 0393a54, and the third ECO round, the final and GDS stages and
-the rest of `make signoff` in the same clone at commit 293c877, which
-changes only the third round's script (runs/r29.rst says how). Its
-sign-off run ended in SIGNOFF PASS: 29 checks passed, none failed or
-open, and frozen, rebuilt, levels, faults and record had nothing to
-judge. Setup at slow reads +0.030 ns and hold at fast +0.067 ns. The
-clock tree stage of r29 keeps clock buffers on their loads' side of the
-SRAMs, so the tree's nets are no longer routed round the bank stacks,
-and every SRAM's clock leads the register mean by 0.242 to 0.424 ns at
-slow and 0.123 to 0.215 ns at fast. Setup holds only because the third
-ECO round delays the capture clocks of six registers of the power
-squarer and the accumulator, `u_power/im_high_low[15]` by three buffers;
-that register is the latest clock pin of the block, so the own clock
-report's skew and insertion figures are worse than in run r28 (Open
-items). The own scan shift, four-state, reset-ports and TopMetal2 checks
-pass, and the hand-off views pass their read-in check. The own clock
-report and utilization checks fail. The release bars were not applied.
+The block is **signed off** at the present RTL. Run r31 rebuilt every
+stage from synthesis to GDS from a clean checkout of commit 6505ae2 in
+one `make signoff` (runs/r31.rst). Its sign-off run ended in SIGNOFF
+PASS: 29 checks passed, none failed or open, and frozen, rebuilt,
+levels, faults and record had nothing to judge. Setup at slow reads
++0.060 ns and hold at fast +0.073 ns. The clock tree stage gives the loads of
+each clock-gated branch copies of the branch's root buffer beside its
+gate instead of a buffer level of their own, so the register arrivals spread over 0.468 ns at slow and 0.273 ns at fast with
+an insertion delay of 2.026 ns, and every SRAM's clock leads the
+register mean by 0.209 to 0.408 ns at slow and 0.107 to 0.187 ns at
+fast. The third ECO round delays the capture clocks of three registers
+of the power squarer by one buffer each. The own scan shift,
+four-state, reset-ports and TopMetal2 checks pass, and the hand-off
+views pass their read-in check. The own clock report fails on the own
+skew and insertion budgets, and utilization fails (Open items). The
+release bars were not applied.
 Release 1.0 is commit db5d927, built by run r16 (section Release 1.0),
 which missed setup by 1.00 ns and also failed electrical and clocks.
 
@@ -61,70 +58,65 @@ fast corner for hold, with 5% derates and the specified uncertainty.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | met: worst +0.030 ns at slow, in functional mode | r29 sign-off |
-| hold | met at the fast corner | met in both modes at both corners; worst +0.067 ns at fast | r29 sign-off |
-| SRAM clock | SRAMs clocked a few hundred ps early | 0.242 to 0.424 ns ahead of the mean register arrival at slow and 0.123 to 0.215 ns at fast, on the extracted layout; every SRAM within the own minimums of 0.10 and 0.05 ns | r29 clock report |
-| input stream | 2.9 ns outside the block | met at both corners | r29 sign-off |
-| output stream | 3.6 ns outside the block | met; port registers within sign-off's 0.5 ns of the mean clock arrival | r29 sign-off (clocks) |
-| lone reset | no port accepts a transfer while the logic behind it is in reset | the fall of `rst_n`, at most 1.5 ns after a clk_core edge, reaches the three handshake outputs within their output budgets: worst slack 0.777 ns at slow (m_axis_tvalid) and hold 0.284 ns at fast (s_axis_tready; 0.300 ns in r28) | r29 own checks (reset-ports) and sign-off |
-| modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r29 sign-off |
-| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r29 own checks |
-| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.37% after the two later RTL changes | r29 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r29 |
-| static IR drop | 3% per rail | 0.08% (0.93 mV) on VSS, 0.06% (0.74 mV) on VDD, at the workload's 79.90 mW | r29 sign-off |
-| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r29 sign-off (bench) |
-| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r29 sign-off (bench) |
-| bit-exact results | all runs against the model, on RTL and netlists | 9 runs pass on the RTL, the synthesized and the routed netlist | r29 sign-off (bench, gatesim) |
-| RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 64 random runs of 20,000 cycles | r29 sign-off (rtl) |
-| coverage and mutants | 90% lines and branches | 99.47% lines, 99.25% branches; 30 of 30 and 19 of 20 mutants caught | r29 sign-off |
-| size | about 34,000 cells | 69,483 placed cells with FFT_POINTS = 128 | r29 |
-| electrical | Liberty limits | slew, capacitance and fanout met | r29 sign-off |
-| clock slew | 150 ps at register clock pins, typical corner | met | r29 sign-off (clocks) |
-| antennas | kit rule | no net over the ratio | r29 sign-off |
-| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 79 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r29 sign-off |
-| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every setup, hold, latest and earliest figure at both corners (tolerances 20 ps and 10 ps) | r29 |
-| sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS: 29 checks pass, none open | r29 |
+| clock | clk_core 137.5 MHz (7.27 ns), setup at slow with OCV | met: worst +0.060 ns at slow, in functional mode | r31 sign-off |
+| hold | met at the fast corner | met in both modes at both corners; worst +0.073 ns at fast | r31 sign-off |
+| SRAM clock | SRAMs clocked a few hundred ps early | 0.209 to 0.408 ns ahead of the mean register arrival at slow and 0.107 to 0.187 ns at fast, on the extracted layout; every SRAM within the own minimums of 0.10 and 0.05 ns | r31 clock report |
+| input stream | 2.9 ns outside the block | met at both corners | r31 sign-off |
+| output stream | 3.6 ns outside the block | met; port registers within sign-off's 0.5 ns of the mean clock arrival | r31 sign-off (clocks) |
+| lone reset | no port accepts a transfer while the logic behind it is in reset | the fall of `rst_n`, at most 1.5 ns after a clk_core edge, reaches the three handshake outputs within their output budgets: worst slack 0.756 ns at slow (m_axis_tvalid; 0.766 ns in r28) and hold 0.290 ns at fast (s_axis_tready; 0.300 ns in r28) | r31 own checks (reset-ports) and sign-off |
+| modes | functional, and scan shift at 25 MHz | both timed; shift mode passes every check | r31 sign-off |
+| scan | full scan, 8 balanced chains | 8 chains of 837 and 838 flip-flops; a pattern flushes through each chain of the routed netlist | r31 own checks |
+| outline | 52% starting utilization, fixed at RTL freeze | die 2270.40 x 1277.64 um; 52.06% at the freeze, 53.37% after the two later RTL changes | r31 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required; no TopMetal2 shape | r31 |
+| static IR drop | 3% per rail | 0.07% (0.79 mV) on VSS, 0.055% (0.66 mV) on VDD, at the workload's 79.86 mW | r31 sign-off |
+| throughput | one echo of N samples every N + 8 cycles, no backpressure | one 128-sample echo every 136 cycles, 0 stall cycles | r31 sign-off (bench) |
+| pulse start | first sample mixed within 12 cycles of the header | 9 cycles, 10 under backpressure | r31 sign-off (bench) |
+| bit-exact results | all runs against the model, on RTL and netlists | 9 runs pass on the RTL, the synthesized and the routed netlist | r31 sign-off (bench, gatesim) |
+| RTL against layout | final netlist matches the RTL | proved but for 16 of 22,528 points, which pass 64 random runs of 20,000 cycles | r31 sign-off (rtl) |
+| coverage and mutants | 90% lines and branches | 99.47% lines, 99.25% branches; 30 of 30 and 19 of 20 mutants caught | r31 sign-off |
+| size | about 34,000 cells | 69,486 placed cells with FFT_POINTS = 128 | r31 |
+| electrical | Liberty limits | slew, capacitance and fanout met | r31 sign-off |
+| clock slew | 150 ps at register clock pins, typical corner | met | r31 sign-off (clocks) |
+| antennas | kit rule | no net over the ratio | r31 sign-off |
+| DRC and LVS | kit decks, no waiver | both pass; DRC with no marker in 34 minutes (SRAMs as the kit's black boxes, density not checked by sign-off) | r31 sign-off |
+| hand-off views | read in at chip level without edits | `make handoff-check` passes all 14 checks; the models agree with flat timing within 0.9 ps on every setup, hold, latest and earliest figure at both corners (tolerances 20 ps and 10 ps) | r31 |
+| sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS: 29 checks pass, none open | r31 |
 
 ## Open items
 
-Each item is a figure of run r29 unless it names another run.
+Each item is a figure of run r31 unless it names another run.
 
-- Against run r28, the clock tree of r29 moves these figures the wrong
-  way: setup at slow +0.030 ns (r28 +0.055 ns), the reset-ports hold at
-  fast 0.284 ns (0.300 ns), and the clock report's slow skew and
-  insertion (next item). Hold at fast (+0.067 against +0.053 ns), the
-  SRAM clock leads, static drop and power moved the right way.
-- The clock report finds the register arrivals spread over 0.774 ns at
-  slow (own budget 0.30 ns) and 0.357 ns at fast (0.17 ns), and an
-  insertion delay of 2.250 ns (2.0 ns). The slow skew and the insertion
-  are worse than run r28's 0.689 ns and 2.188 ns, and the fast skew is
-  over run r23's 0.338 ns though under r28's 0.396 ns. The latest pin is
-  `u_power/im_high_low[15]`, which the third ECO round delays by three
-  buffers. Without the six registers that the round delays, the tree
-  reads 1.476 to 1.957 ns (0.481 ns) at slow and 0.647 to 0.918 ns
-  (0.271 ns) at fast (a probe on the sign-off extraction, not the
-  check), from stage 2's gated branch (earliest) to that of
-  `u_fft/last_clk` (latest). Sign-off's own clock checks pass.
-- Setup holds by 0.030 ns at slow only because the third ECO round
-  delays the capture clocks of six registers by nine `sg13g2_buf_1`
-  (three on `u_power/im_high_low[15]`, two on `[14]`, one on each of
-  the others), about 0.09 to 0.10 ns each at slow. Without the round the
-  layout misses by 0.248 ns. The path behind it runs 24 gates of the
-  power squarer from the stage 6 butterfly output, whose clock arrives
-  0.244 ns after the squarer's (0.142 ns in r28). The launching registers
-  hang below the clock gate of `u_fft/last_clk`, whose branch arrives
-  0.22 ns after the register mean, and stage 2's gated branch 0.17 ns
-  before it: the tree stage's gate balance does not bring the gated
-  branches within its 0.03 ns tolerance. The hold checks into the delayed registers keep at
-  least 0.06 ns at both corners on the round's estimate (0.080 ns at
-  fast into `im_high_low[15]`), under the hold repair margin of 0.10 ns.
+- The own reset-ports check passes, but both of its worst figures are
+  0.010 ns under run r28's: setup 0.756 ns at slow into `m_axis_tvalid`
+  (r28 0.766 ns) and hold 0.290 ns at fast into `s_axis_tready` (r28
+  0.300 ns). Both paths run from the `rst_n` input buffer (`sg13g2_buf_4`
+  driving 15 loads, nine of them antenna diodes, 0.30 pF at slow) through
+  one gate each; at fast the wire to the `s_axis_tready` gate takes
+  0.114 ns. The net's wires and loads differ from r28's after the new
+  clock tree's routing and the ECO's hold repair, which in r31 moved the
+  reset pin of `u_reset_sync/sync` onto it. No repair was made for these
+  two figures.
+- The clock report finds the register arrivals spread over 0.468 ns at
+  slow (own budget 0.30 ns) and 0.273 ns at fast (0.17 ns), and an
+  insertion delay of 2.026 ns (2.0 ns), inside run r23's 0.629 ns,
+  0.338 ns and 2.134 ns. The latest pins (2.026 ns at slow) are
+  `u_readout/packer_beat` registers on the free-tree leaf net
+  `clknet_leaf_333_clk_core_regs`, and the earliest (1.558 ns) stage 2
+  delay-line registers of the gated branch `u_fft/stage[2].stage_clk`.
+  The gated branches' means lie between 0.110 ns before and 0.099 ns
+  after the register mean, `u_fft/last_clk` 0.068 ns after it (a probe
+  on the sign-off extraction, not the check); the registers on the free
+  tree's own clock nets span 1.608 to 2.026 ns. Sign-off's own clock checks pass.
+- Setup holds by 0.060 ns at slow with the third ECO round, which delays
+  the capture clocks of `u_power/im_high_low[15]`, `[14]` and
+  `u_power/pwr_value[19]` by one `sg13g2_buf_1` each (about 0.10 ns at
+  slow). Without the round the layout holds by 0.008 ns (the second
+  round's extraction). The hold checks into the delayed registers keep
+  at least 0.128 ns at fast on the round's estimate.
 - Every ECO round routes about 1,540 untouched nets again (those with
   off-grid pin access) and estimates the changed nets from placement. In
-  r29 the third round's estimate read +0.008 ns and its extraction
-  +0.030 ns. When the useful-skew step takes a buffer out again, the
-  leaf net's timing in that session comes from placement, not from the
-  extraction, until the round's own extraction judges it; in r29 one
-  buffer was taken out (the third on `im_high_low[14]`).
+  r31 the third round's estimate read +0.059 ns and its extraction
+  +0.060 ns.
 - The starting utilization of the frozen outline is 53.37% after the two
   RTL changes since the freeze, against 52%.
 - The gate of `rst_n` on the three handshake outputs cannot be seen in
@@ -214,7 +206,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make check` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and the `rst_n` handshake timing on it with ideal clocks |
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage; each saves a database under build/flow |
-| `make eco`, `make eco2`, `make eco3` | three repair rounds on the routed database, each from its own extraction. In the first two, weak drivers of long nets on near-critical paths get a buffer, then setup and hold repair run. The third only delays the capture clock of each register still short of the setup margin, by up to three buffers in a chain on its clock pin, each kept only where the endpoint gains, the register's launched paths keep the setup margin and its hold checks keep 0.06 ns at both corners (flow/scripts/eco_skew.tcl). The changed nets are routed again, with antenna rounds in a session of their own. Each round keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads the third round's output (runs r14, r23, r28, r29) |
+| `make eco`, `make eco2`, `make eco3` | three repair rounds on the routed database, each from its own extraction. In the first two, weak drivers of long nets on near-critical paths get a buffer, then setup and hold repair run. The third only delays the capture clock of each register still short of the setup margin, by up to three buffers in a chain on its clock pin, each kept only where the endpoint gains, the register's launched paths keep the setup margin and its hold checks keep 0.06 ns at both corners (flow/scripts/eco_skew.tcl). The changed nets are routed again, with antenna rounds in a session of their own. Each round times the extracted wires with the SDC read after the extraction, as sign-off does, and keeps its changes only if no slack or limit figure gets worse and the routing is clean, and `make final` reads the third round's output (runs r14, r23, r28, r29, r30) |
 | `make handoff HANDOFF_SPEF_DIR=DIR` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, one SDC for each mode and the pin table) under build/havre_esp/views, each corner from the sign-off run's SPEF of that corner in DIR (`make signoff-checks` passes it) |
 | `make handoff-check` | reads every view in fresh sessions as the chip would and compares the Liberty models with flat timing: setup and latest outputs within 20 ps, hold and earliest outputs within 10 ps |
 | `make unit-picture`, `make congestion-picture`, `make picture` | the placed cells by unit, the global routing congestion map and the routed layout from the GDS, as in doc/images |
@@ -225,12 +217,14 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make review-cases` | builds the testbench with Verilator and runs the cases that the RTL still fails, after checking that each matches the model's output; it exits non-zero while one fails. No case is open, so it says so and runs nothing |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model |
 
-In run r29, on 12 threads, synthesis to placement took 18 minutes, the
-clock tree 5, global routing with its repairs 6, detailed routing with
-its antenna rounds 43, the three ECO rounds 17, 17 and 14, and the final
-views and GDS 1. The sign-off run then took 83 minutes, with DRC ending
-last after 79, and the own checks and the views with their read-in check
-about 17 more.
+In run r31, on 12 threads, synthesis to placement took 7 minutes, the
+clock tree 2, global routing with its repairs 3, detailed routing with
+its antenna rounds 19, the three ECO rounds 10, 7 and 6, and the final
+views and GDS under 1. The sign-off run then took 35 minutes, with DRC
+ending last after 34, and the own checks and the views with their
+read-in check 12 more: 1 hour 40 minutes in all. The same stages took
+about twice as long in run r29, on an earlier machine with the same
+tools.
 
 Build products go to `build/`, which you can make a link to a folder with
 room, such as one under /var/cache.
