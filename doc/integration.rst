@@ -120,7 +120,7 @@ fast   sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C views
 The kit has fast SRAM views at -55 C only, so the fast corner pairs them
 with the standard cells at -40 C.
 
-The netlist is flat. It contains the 489 antenna diodes, since the SPEF
+The netlist is flat. It contains the 525 antenna diodes, since the SPEF
 and the GDS contain them, and leaves out the fill cells. Link it against
 the kit's standard cell Liberty and the Liberty of the three SRAM masters
 (RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist and
