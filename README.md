@@ -92,10 +92,10 @@ Each item is a figure of run r31 unless it names another run.
   0.300 ns). Both paths run from the `rst_n` input buffer (`sg13g2_buf_4`
   driving 15 loads, nine of them antenna diodes, 0.30 pF at slow) through
   one gate each; at fast the wire to the `s_axis_tready` gate takes
-  0.114 ns. The net's wires and loads differ from r28's after the new
-  clock tree's routing and the ECO's hold repair, which in r31 moved the
-  reset pin of `u_reset_sync/sync` onto it. No repair was made for these
-  two figures.
+  0.114 ns. The net's wires differ from r28's after the new clock tree's
+  routing, and its loads after the ECO's hold repair: in r31 the reset
+  pin of `u_reset_sync/sync` hangs on it directly, in r30 behind a delay
+  cell. No repair was made for these two figures.
 - The clock report finds the register arrivals spread over 0.468 ns at
   slow (own budget 0.30 ns) and 0.273 ns at fast (0.17 ns), and an
   insertion delay of 2.026 ns (2.0 ns), inside run r23's 0.629 ns,
