@@ -35,10 +35,6 @@ proc box_text {box} {
   return [format "(%.2f %.2f) (%.2f %.2f)" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-proc overlaps {a b} {
-  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
-}
-
 # Read the layer setting of the synthesis configuration
 set config_file [open flow/config.mk]
 set config [read $config_file]
@@ -85,7 +81,7 @@ if {[catch {find_macros $block $macro_roles} macros]} {
   pass "[dict size $macros] macros, each found by its role"
 }
 
-# Every macro is R0 or MX, fixed, inside the core, clear of the others, with its signal pins on one edge that faces open core
+# Every macro is R0 or MX, fixed, inside the core, at least macro_space from the others, with its signal pins on one edge that faces open core
 dict for {role inst} $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -99,9 +95,12 @@ dict for {role inst} $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend problems "outside the core"
   }
+  set space [expr {round($macro_space * 1000)}]
   dict for {other_role other} $macros {
-    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
-      lappend problems "overlaps [$other getName]"
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] + $space && [$other_box xMin] < [$box xMax] + $space \
+        && [$box yMin] < [$other_box yMax] + $space && [$other_box yMin] < [$box yMax] + $space} {
+      lappend problems "less than $macro_space um from [$other getName]"
     }
   }
   set pin_top 0
@@ -144,7 +143,8 @@ dict for {role inst} $macros {
   }
 }
 
-# The north row stands against the north edge, the corner macro in the south-west corner, and each island's banks abut
+# The north row stands against the north edge, the corner macro in the south-west corner, and each island's banks stand back
+# to back, macro_space apart
 foreach role $north_row {
   if {[dict exists $macros $role]} {
     set box [[dict get $macros $role] getBBox]
@@ -168,10 +168,10 @@ foreach island $bank_islands {
   if {[dict exists $macros $lower] && [dict exists $macros $upper]} {
     set lower_box [[dict get $macros $lower] getBBox]
     set upper_box [[dict get $macros $upper] getBBox]
-    if {[$lower_box yMax] == [$upper_box yMin] && [$lower_box xMin] == [$upper_box xMin]} {
-      pass "$lower and $upper back to back"
+    if {[$upper_box yMin] - [$lower_box yMax] == round($macro_space * 1000) && [$lower_box xMin] == [$upper_box xMin]} {
+      pass "$lower and $upper back to back, $macro_space um apart"
     } else {
-      fail "$lower and $upper are not back to back"
+      fail "$lower and $upper are not back to back $macro_space um apart"
     }
   }
 }

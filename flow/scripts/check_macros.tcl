@@ -1,6 +1,7 @@
 # Macro legality
 
-# Stop unless every macro is fixed, R0 or MX, on the manufacturing grid, inside the core and clear of the others
+# Stop unless every macro is fixed, R0 or MX, on the manufacturing grid, inside the core and at least macro_space
+# from the others
 set macro_block [ord::get_db_block]
 set macro_core [$macro_block getCoreArea]
 set macro_dbu [$macro_block getDbUnitsPerMicron]
@@ -28,11 +29,12 @@ foreach inst [$macro_block getInsts] {
   if {[$inst getOrient] ni {R0 MX}} {
     lappend macro_problems "$name is [$inst getOrient], not R0 or MX"
   }
+  set space [expr {round($macro_space * $macro_dbu)}]
   foreach other $placed {
     set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
-        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      lappend macro_problems "$name overlaps [$other getName]"
+    if {[$box xMin] < [$other_box xMax] + $space && [$other_box xMin] < [$box xMax] + $space \
+        && [$box yMin] < [$other_box yMax] + $space && [$other_box yMin] < [$box yMax] + $space} {
+      lappend macro_problems "$name stands less than $macro_space um from [$other getName]"
     }
   }
   lappend placed $inst

@@ -101,7 +101,7 @@ set corner [dict get $macros $corner_macro]
 put_macro $corner $core_llx $core_lly MX
 
 # Centre the bank islands between the south edge and the north row, with a corridor east of each
-set island_height 0.0
+set island_height [expr {$macro_space * ([llength [lindex $bank_islands 0]] - 1)}]
 set island_width 0.0
 foreach role [lindex $bank_islands 0] {
   lassign [macro_size [dict get $macros $role]] width height
@@ -116,7 +116,7 @@ foreach island [lreverse $bank_islands] {
   lassign $island lower upper
   lassign [macro_size [dict get $macros $lower]] width lower_height
   put_macro [dict get $macros $lower] $x $island_y R0
-  put_macro [dict get $macros $upper] $x [expr {$island_y + $lower_height}] MX
+  put_macro [dict get $macros $upper] $x [expr {$island_y + $lower_height + $macro_space}] MX
   set island_boxes [linsert $island_boxes 0 [list $x $island_y [expr {$x + $island_width}] [expr {$island_y + $island_height}]]]
   set x [expr {$x - $island_gap}]
 }

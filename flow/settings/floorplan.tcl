@@ -11,6 +11,11 @@ set core_margin_y 11.34
 set halo_side 5.0
 set halo_pin_edge 10.0
 
+# Least space between two macros' outlines. The kit's SRAMs draw NWell on their outline and Metal2 0.03 um inside
+# it, so two abutting macros break NW.b (0.62 um) and M2.b (0.21 um). One row height also clears NW.b1, the 1.8 um
+# of PWell between NWells of different nets, and keeps a bank's offset from the rows that of abutment.
+set macro_space 3.78
+
 # Open core in front of every macro's pin edge, checked at the floorplan
 set pin_face_depth 80.0
 
@@ -33,8 +38,8 @@ set north_row_gap 20.0
 # Reference table in the south-west corner, pins facing north, next to the input stream
 set corner_macro reference_table
 
-# Bank islands, west to east, each two banks back to back so that their pins face the open core on both sides.
-# The lower bank faces south and the upper one north. A corridor east of each island, kept free of cells, lets
+# Bank islands, west to east, each two banks back to back, macro_space apart, so that their pins face the open
+# core on both sides. The lower bank faces south and the upper one north. A corridor east of each island, kept free of cells, lets
 # nets cross the island row on Metal2 and Metal4.
 set bank_islands {
   {bank0 bank1}
