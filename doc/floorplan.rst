@@ -73,9 +73,9 @@ FFT delay line N/2        R0     10.08        1126.44      south
 FFT delay line N/4        R0     742.56       1126.44      south
 slice table               R0     1475.52      1145.34      south
 reference table           MX     10.08        11.34        north
-accumulator bank 0        R0     694.56       430.92       south
+accumulator bank 0        R0     694.56       427.14       south
 accumulator bank 1        MX     694.56       567.89       north
-accumulator bank 2        R0     1477.44      430.92       south
+accumulator bank 2        R0     1477.44      427.14       south
 accumulator bank 3        MX     1477.44      567.89       north
 ========================= ====== ============ ============ ==================
 
@@ -85,10 +85,21 @@ spread between them. The row holds no pins on its north side, so nothing
 needs to reach behind it.
 
 The banks stand back to back in pairs, so that each island of two banks
-has pins on both long edges and no channel of its own. The islands are
-centred between the south edge and the north row, which leaves about
-420 um of open core above and below them for the bank datapaths, the
-accumulator control and the readout packer. A corridor of 80 um east of
+has pins on both long edges and no channel of its own. The two banks of an
+island stand one row (3.78 um) apart, and no two macros stand closer than
+that: the kit's dual-port SRAM draws NWell on its outline and Metal2
+0.03 um inside it, so two banks that abut break the kit's rules NW.b
+(0.62 um) and M2.b (0.21 um) along the seam. The gap is also wider than the
+1.8 um of PWell that NW.b1 asks between NWells of different nets. It lies
+inside the keep-outs of both banks, so it holds no row and no cell. The
+floorplan stage stops on two macros closer than 3.78 um, and
+``make check-floorplan`` holds each island's banks exactly that far apart.
+``make macro-drc`` runs the kit's decks along every macro edge of the GDS,
+as the section on the macro-edge DRC in the own-check records describes.
+
+The islands are centred between the south edge and the north row, which
+leaves about 420 um of open core above and below them for the bank
+datapaths, the accumulator control and the readout packer. A corridor of 80 um east of
 each island, kept free of cells, lets nets cross the island row on Metal2
 and Metal4. Without the corridors, global routing took 135 nets straight
 across the islands, where those layers have no capacity (run ``r09``).

@@ -9,10 +9,11 @@ SCAN_DB ?= build/flow/5_place.odb
 CLOCK_DB ?= build/flow/6_cts.odb
 CLOCK_SPEF ?=
 TM2_GDS ?= build/flow/6_final.gds
+MACRO_DRC_GDS ?= $(TM2_GDS)
 UTIL_FLOORPLAN_DB ?= build/flow/2_floorplan.odb
 UTIL_PLACED_DB ?= build/flow/5_place.odb
 
-OWN_CHECKS := scan-sim four-state clock-report reset-ports tm2 utilization
+OWN_CHECKS := scan-sim four-state clock-report reset-ports tm2 macro-drc utilization
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -58,6 +59,11 @@ reset-ports:
 
 tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py $(TM2_GDS)
+
+# The kit's main and extra DRC rules on bands 15 um either side of every macro edge, which sign-off's drc does not
+# see between two of the kit's macros
+macro-drc:
+	$(PYTHON_EXE) scripts/check_macro_drc.py $(MACRO_DRC_GDS) --work $(CHECK_WORK)/macro_drc --threads $(CHECK_THREADS)
 
 utilization:
 	UTIL_FLOORPLAN_DB=$(UTIL_FLOORPLAN_DB) UTIL_PLACED_DB=$(UTIL_PLACED_DB) \

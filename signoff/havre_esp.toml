@@ -80,3 +80,7 @@ input_ns = [0.0, 1.5]
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# the kit's extra rules as well as its main ones, which drc leaves out by default above 10,000 cells
+[decks]
+extra_rules = true
