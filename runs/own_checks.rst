@@ -1,7 +1,7 @@
 Own checks: first runs and faulty inputs
 ========================================
 
-The project's own checks are five scripts in ``scripts/``, and
+The project's own checks were five scripts in ``scripts/`` at first, and
 ``make own-checks`` (from ``scripts/checks.mk``) runs them all and fails if
 any of them fails. They were run on the RTL at commit de4c3cf, on the
 placed database that the flow had written at that time (61,744 placed
@@ -179,7 +179,69 @@ overflow check of global      global routing on an unplaced database            
 routing (route_globally)                                                        router's output (GRT-0010)
 SDC read check of every       a copy of the functional SDC that reads an        failed: can't read "no_such_variable"
 stage (open.tcl)              undefined variable                                (the check passed it before)
+macro spacing at the          bank 0 moved up 3.78 um onto bank 1 in a copy     stopped: bank 1 ``stands less than
+floorplan (check_macros.tcl)  of the placed database of run r32                 3.78 um from`` bank 0
+floorplan check, macro        the same copy                                     failed: bank 0 and bank 1 less than
+spacing                                                                         3.78 um apart, not back to back
+                                                                                3.78 um apart, and no keep-out round
+                                                                                bank 0
 ============================= ================================================= ========================================
+
+Macro-edge DRC
+--------------
+
+Sign-off's DRC takes the kit's SRAMs as black boxes and does not check
+inside them, so it cannot see a macro's own shapes against those of a
+neighbouring macro. ``make macro-drc`` (``scripts/check_macro_drc.py``)
+stands in for that part. It reads the final GDS, finds every instance of
+a kit SRAM and its outline, and cuts bands 15 um either side of each
+outline edge out of the layout. It cuts the same bands around one copy of
+each master in each orientation that the block uses, each alone. It runs
+the kit's DRC runner on both cuts, flat, with the main and the extra
+rules and without density, which means nothing on a cut. A marker fails
+the check unless it lies within 2 um of the cut line, where the cut
+itself breaks rules, or the lone macro makes the same marker in the same
+place. The check fails if the runner leaves a part unfinished or no
+merged marker database, and on a missing GDS or runner.
+
+It ran on the final GDS of run r32 and on a copy of it with each island's
+lower bank moved up 3.78 um onto the upper one, which is how the banks
+stood up to run r31. The runs took 27 and 33 minutes, side by side, on a
+machine that was also routing.
+
+.. code-block:: text
+
+   final GDS of run r32
+   check_macro_drc: cut 32 bands of 30 um, 0.344 mm2
+   check_macro_drc: the kit's runner finished 38 parts of its main and extra rules in build/checks/macro_drc/run: 70602 markers
+   check_macro_drc: the kit's runner finished 38 parts of its main and extra rules in build/checks/macro_drc/run_alone: 22642 markers
+   check_macro_drc: note 72 metal1_pin_Offgrid markers that the kit's macro makes alone, not judged
+   check_macro_drc: ok   no marker of the kit's main and extra rules along 8 macro outlines
+   check_macro_drc: PASSED
+
+   the same GDS with the lower banks abutting the upper ones (exit status 1)
+   check_macro_drc: note 72 metal1_pin_Offgrid markers that the kit's macro makes alone, not judged
+   check_macro_drc: FAIL M2.b: 2068 markers, at (2178.545, 567.890); (2165.285, 567.890); (2160.865, 567.890) and more
+   check_macro_drc: FAIL M2.d: 129 markers, at (1137.840, 426.922); (752.315, 426.922); (768.620, 426.922) and more
+   check_macro_drc: FAIL NW.b: 8 markers, at (980.500, 567.890); (694.950, 567.890); (2179.880, 567.890) and more
+   check_macro_drc: FAILED: 2205 markers of 3 rules along the macro edges
+
+On the abutting copy the check finds NW.b and M2.b along the seam at
+y = 567.89 um, where run r31's layout broke them. M2.d lies at
+y = 426.92 um, just below the pins' old places: the copy moves the banks
+but not the routed wires that end on their pins. The other 70,530 markers on r32 lie within 2 um of
+the cut line (66 rules, from Act.a to pSD.i), and are listed by rule and
+not judged. The 72 metal1_pin_Offgrid markers are Metal1 pin shapes of
+the kit's single-port SRAMs that lie 1 nm off the 5 nm grid in the kit's
+own GDS. A missing GDS or runner fails the check with its name.
+
+A run of the kit's runner in its default deep mode on two banks 3.78 um apart gave
+4 M2.c1 markers in the row decoder that neither bank gives alone and that
+the flat run does not give, so the check runs flat.
+
+What the check does not see: anything outside the bands; a rule that
+reaches further than 2 um across the cut line, or further than the band;
+density. The macros' insides are checked only within the bands.
 
 Reset fall at the stream handshake
 ----------------------------------

@@ -21,19 +21,73 @@ def say(message):
 
 
 def find_macros(layout, top, db):
-    # Every instance of a kit SRAM in the top cell, with its outline in the top's coordinates
+    # Every instance of a kit SRAM in the top cell: its cell, its placement and its outline in the top's coordinates
     outline_index = layout.find_layer(*OUTLINE_LAYER)
     macros = []
     for instance in top.each_inst():
         cell = instance.cell
         if not cell.name.startswith(MACRO_PREFIX):
             continue
-        if outline_index is not None and not cell.bbox_per_layer(outline_index).empty():
-            box = cell.bbox_per_layer(outline_index)
-        else:
+        if outline_index is None or cell.bbox_per_layer(outline_index).empty():
             raise CheckError(f"{cell.name} has no outline on layer {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]}")
-        macros.append((cell.name, box.transformed(instance.cplx_trans)))
+        if instance.is_regular_array() or instance.is_complex():
+            raise CheckError(f"{cell.name} is placed as an array or with a magnification")
+        trans = instance.trans
+        macros.append((cell, trans, cell.bbox_per_layer(outline_index).transformed(trans)))
     return macros
+
+
+def edge_bands(box, band, db):
+    # A band across each edge of an outline, inside and outside
+    return [db.Box(box.left - band, box.bottom - band, box.right + band, box.bottom + band),
+            db.Box(box.left - band, box.top - band, box.right + band, box.top + band),
+            db.Box(box.left - band, box.bottom - band, box.left + band, box.top + band),
+            db.Box(box.right - band, box.bottom - band, box.right + band, box.top + band)]
+
+
+def write_cut(layout, top, boxes, name, path, db):
+    # Cut the bands out, each a cell of its own under a new top; shapes where bands overlap come twice and merge
+    clips = layout.multi_clip(top.cell_index(), boxes)
+    cut_top = layout.create_cell(name)
+    for clip in clips:
+        cut_top.insert(db.CellInstArray(clip, db.Trans()))
+    options = db.SaveLayoutOptions()
+    options.select_cell(cut_top.cell_index())
+    layout.write(str(path), options)
+    return cut_top.name
+
+
+def start_runner(runner, gds, top_name, run_dir, threads, log_path):
+    # The kit's runner with its main and extra rules, flat so that markers come in the top's coordinates
+    shutil.rmtree(run_dir, ignore_errors=True)
+    command = [sys.executable, str(runner), f"--path={gds}", f"--topcell={top_name}", f"--run_dir={run_dir}",
+               "--run_mode=flat", "--no_density", f"--mp={threads}"]
+    say("running " + " ".join(command))
+    log = open(log_path, "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log
+
+
+def finish_runner(process, log, run_dir, db, dbu):
+    # Each part of the decks writes a log of its own, which ends in a line of completion
+    returncode = process.wait()
+    log.close()
+    logs = [path for path in sorted(run_dir.glob("*.log")) if not path.name.startswith("drc_run_")]
+    unfinished = [path.name for path in logs if "completed in" not in path.read_text(errors="replace")]
+    if not any(path.name.endswith("_sg13g2_maximal.log") for path in logs):
+        raise CheckError(f"the kit's runner (exit {returncode}) ran no extra rules; see {run_dir}")
+    if len(logs) < 2:
+        raise CheckError(f"the kit's runner (exit {returncode}) ran no main rules; see {run_dir}")
+    if unfinished:
+        raise CheckError(f"the kit's runner (exit {returncode}) did not finish {', '.join(unfinished)}")
+    databases = sorted(run_dir.glob("*_full.lyrdb"))
+    if len(databases) != 1:
+        raise CheckError(f"the kit's runner (exit {returncode}) left {len(databases)} merged marker databases in {run_dir}")
+    ElementTree.parse(databases[0])
+    markers = read_markers(databases[0], db, dbu)
+    if returncode != 0 and not markers:
+        raise CheckError(f"the kit's runner failed (exit {returncode}) with no marker; see {log.name}")
+    say(f"the kit's runner finished {len(logs)} parts of its main and extra rules in {run_dir}: {len(markers)} markers")
+    return markers, databases[0]
 
 
 def read_markers(path, db, dbu):
@@ -103,18 +157,20 @@ def main():
     if not macros:
         raise CheckError(f"{arguments.gds} places no {MACRO_PREFIX}* macro in {top.name}")
     say(f"read {arguments.gds}, top cell {top.name}, {len(macros)} macros")
-
-    # A band across each edge of each outline, inside and outside
     units = lambda microns: int(round(microns / layout.dbu))
     band = units(arguments.band)
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    for old in work.glob("*"):
+        if old.is_file():
+            old.unlink()
+
+    # The design's cut
     boxes = []
-    for name, box in macros:
+    for cell, trans, box in macros:
         outline = box.to_dtype(layout.dbu)
-        say(f"macro {name} outline ({outline.left:.3f} {outline.bottom:.3f}) ({outline.right:.3f} {outline.top:.3f})")
-        boxes.append(db.Box(box.left - band, box.bottom - band, box.right + band, box.bottom + band))
-        boxes.append(db.Box(box.left - band, box.top - band, box.right + band, box.top + band))
-        boxes.append(db.Box(box.left - band, box.bottom - band, box.left + band, box.top + band))
-        boxes.append(db.Box(box.right - band, box.bottom - band, box.right + band, box.top + band))
+        say(f"macro {cell.name} {trans} outline ({outline.left:.3f} {outline.bottom:.3f}) ({outline.right:.3f} {outline.top:.3f})")
+        boxes += edge_bands(box, band, db)
     boxes = [box & top.bbox() for box in boxes]
     cut_region = db.Region()
     for box in boxes:
@@ -122,63 +178,60 @@ def main():
     cut_region.merge()
     judged = cut_region.sized(-units(arguments.margin))
     say(f"cut {len(boxes)} bands of {2 * arguments.band:g} um, {cut_region.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    design_gds = work / "macro_edges.gds"
+    design_top = write_cut(layout, top, boxes, f"{top.name}_macro_edges", design_gds, db)
 
-    # Cut the bands out, each a cell of its own under a new top; shapes where bands overlap come twice and merge
-    work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-    for old in work.glob("*"):
-        if old.is_file():
-            old.unlink()
-    clips = layout.multi_clip(top.cell_index(), boxes)
-    cut_top = layout.create_cell(f"{top.name}_macro_edges")
-    for clip in clips:
-        cut_top.insert(db.CellInstArray(clip, db.Trans()))
-    cut_gds = work / "macro_edges.gds"
-    options = db.SaveLayoutOptions()
-    options.select_cell(cut_top.cell_index())
-    layout.write(str(cut_gds), options)
+    # The kit's own markers: each macro and orientation alone, far from the others, cut in the same way
+    alone = layout.create_cell(f"{top.name}_macros_alone")
+    slots = {}
+    pitch = max(max(box.width(), box.height()) for _, _, box in macros) + units(1000.0)
+    for cell, trans, box in macros:
+        key = (cell.name, trans.rot)
+        if key not in slots:
+            slot = db.Trans(trans.angle, trans.is_mirror(), db.Vector(len(slots) * pitch, 0))
+            alone.insert(db.CellInstArray(cell.cell_index(), slot))
+            slots[key] = slot
+    alone_boxes = []
+    for (name, _), slot in slots.items():
+        alone_boxes += edge_bands(layout.cell(name).bbox_per_layer(layout.find_layer(*OUTLINE_LAYER)).transformed(slot), band, db)
+    alone_gds = work / "macros_alone.gds"
+    alone_top = write_cut(layout, alone, alone_boxes, f"{top.name}_macros_alone_edges", alone_gds, db)
+    say(f"{len(slots)} macros alone, one for each master and orientation, cut in the same way")
 
-    # The kit's runner with its main and extra rules, flat so that markers come in the top's coordinates
-    run_dir = work / "run"
-    shutil.rmtree(run_dir, ignore_errors=True)
-    command = [sys.executable, str(runner), f"--path={cut_gds}", f"--topcell={cut_top.name}", f"--run_dir={run_dir}",
-               "--run_mode=flat", "--no_density", f"--mp={arguments.threads}"]
-    say("running " + " ".join(command))
-    with open(work / "run_drc.log", "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    # Each part of the decks writes a log of its own, which ends in a line of completion
-    logs = [log for log in sorted(run_dir.glob("*.log")) if not log.name.startswith("drc_run_")]
-    unfinished = [log.name for log in logs if "completed in" not in log.read_text(errors="replace")]
-    if not any(log.name.endswith("_sg13g2_maximal.log") for log in logs):
-        raise CheckError(f"the kit's runner (exit {result.returncode}) ran no extra rules; see {run_dir}")
-    if len(logs) < 2:
-        raise CheckError(f"the kit's runner (exit {result.returncode}) ran no main rules; see {run_dir}")
-    if unfinished:
-        raise CheckError(f"the kit's runner (exit {result.returncode}) did not finish {', '.join(unfinished)}")
-    say(f"the kit's runner finished {len(logs)} parts of its main and extra rules")
-    databases = sorted(run_dir.glob("*_full.lyrdb"))
-    if len(databases) != 1:
-        raise CheckError(f"the kit's runner (exit {result.returncode}) left {len(databases)} merged marker databases in {run_dir}")
-    ElementTree.parse(databases[0])
+    threads = max(1, arguments.threads // 2)
+    design_run = start_runner(runner, design_gds, design_top, work / "run", threads, work / "run_drc.log")
+    alone_run = start_runner(runner, alone_gds, alone_top, work / "run_alone", threads, work / "run_drc_alone.log")
+    markers, database = finish_runner(*design_run, work / "run", db, layout.dbu)
+    alone_markers, _ = finish_runner(*alone_run, work / "run_alone", db, layout.dbu)
 
-    markers = read_markers(databases[0], db, layout.dbu)
+    # Carry each lone macro's markers to every instance of that master and orientation
+    kit_own = set()
+    for rule, box in alone_markers:
+        for cell, trans, _ in macros:
+            slot = slots[(cell.name, trans.rot)]
+            local = box.transformed(slot.inverted())
+            kit_own.add((rule, local.transformed(trans)))
+
     judged_markers = {}
     cut_markers = {}
+    kit_markers = {}
     for rule, box in markers:
         if judged.interacting(db.Region(box.enlarged(1, 1))).is_empty():
             cut_markers.setdefault(rule, []).append(box)
+        elif (rule, box) in kit_own:
+            kit_markers.setdefault(rule, []).append(box)
         else:
             judged_markers.setdefault(rule, []).append(box)
-    if result.returncode != 0 and not markers:
-        raise CheckError(f"the kit's runner failed (exit {result.returncode}) with no marker; see {work / 'run_drc.log'}")
     for rule, found in sorted(cut_markers.items()):
         say(f"note {len(found)} {rule} marker{'s' if len(found) > 1 else ''} within {arguments.margin:g} um of the cut line, not judged")
+    for rule, found in sorted(kit_markers.items()):
+        say(f"note {len(found)} {rule} marker{'s' if len(found) > 1 else ''} that the kit's macro makes alone, not judged")
     for rule, found in sorted(judged_markers.items()):
         places = "; ".join(f"({box.center().x * layout.dbu:.3f}, {box.center().y * layout.dbu:.3f})" for box in found[:3])
         say(f"FAIL {rule}: {len(found)} marker{'s' if len(found) > 1 else ''}, at {places}{' and more' if len(found) > 3 else ''}")
     if judged_markers:
         raise CheckError(f"{sum(len(found) for found in judged_markers.values())} markers of "
-                         f"{len(judged_markers)} rules along the macro edges; markers in {databases[0]}")
+                         f"{len(judged_markers)} rules along the macro edges; markers in {database}")
     say(f"ok   no marker of the kit's main and extra rules along {len(macros)} macro outlines")
     say("PASSED")
 
