@@ -8,8 +8,8 @@ channel below its south edge. You place it, connect its pins and its
 TopMetal1 straps, and read in the views that ``make handoff`` writes.
 
 Every figure here comes from the hand-off views of the final database of
-run ``r31`` (commit 6505ae2), written and read in as
-described in the hand-off record under ``runs/``. Run ``r31`` is signed
+run ``r32`` (commit 4b2a902), written and read in as
+described in the hand-off record under ``runs/``. Run ``r32`` is signed
 off (SIGNOFF PASS).
 The block's own clock report and utilization checks still fail, as listed
 in ``signoff/pending``; neither is at a port.
@@ -33,7 +33,7 @@ Every signal pin is a rectangle of 0.30 x 1.00 um that touches the die
 edge, and pins in one group stand 3.36 um apart. The stream pins are on
 Metal2 at the south edge, and the clock, reset and scan pins are on Metal3
 at the west edge. No pin is on the north or east edge. The positions below
-are pin centres along the edge, as built in ``r31`` (the same since ``r12``).
+are pin centres along the edge, as built in ``r32`` (the same since ``r12``).
 
 =================== ====== ======= ===== ================ ================
 Group               Edge   Layer   Pins  First pin        Last pin
@@ -120,7 +120,7 @@ fast   sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C views
 The kit has fast SRAM views at -55 C only, so the fast corner pairs them
 with the standard cells at -40 C.
 
-The netlist is flat. It contains the 525 antenna diodes, since the SPEF
+The netlist is flat. It contains the 589 antenna diodes, since the SPEF
 and the GDS contain them, and leaves out the fill cells. Link it against
 the kit's standard cell Liberty and the Liberty of the three SRAM masters
 (RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist and
@@ -136,7 +136,7 @@ Each SDC is one mode's constraints as OpenROAD read them on the slow
 corner's parasitics, written as one flat file that sources nothing and
 names no file. Read one mode at a time. The port delays refer to the clock
 pin of the register nearest the mean clock arrival (``-reference_pin``),
-which is ``u_parser/reply_addr[1][4]$_DFF_P_/CLK`` in ``r31``. The
+which is ``u_refgen/cos_magnitude[6]$_DFF_P_/CLK`` in ``r32``. The
 constraints choose that register when they are read, so a new layout can
 name another one.
 
@@ -218,21 +218,21 @@ Clock
 
 The block runs on ``clk_core`` at 137.5 MHz (7.27 ns) in functional mode
 and at 25 MHz (40 ns, clock ``clk_shift`` on the same port) in scan shift.
-The clock pin has 19.3 fF of input capacitance in the slow model, because a buffer stands at the pin. The
+The clock pin has 18.4 fF of input capacitance in the slow model, because a buffer stands at the pin. The
 insertion delay below was measured from the pin to every register and SRAM
-clock pin on the extracted parasitics of ``r31``, one corner per session.
+clock pin on the extracted parasitics of ``r32``, one corner per session.
 
 ====== ============================= ===================== =============================
 Corner Registers, min to max (ns)    Registers, mean (ns)  SRAMs, min to max (ns)
 ====== ============================= ===================== =============================
-slow   1.558 to 2.026                1.722                 1.314 to 1.513
-fast   0.709 to 0.982                0.800                 0.614 to 0.693
+slow   1.471 to 2.027                1.714                 1.371 to 1.612
+fast   0.642 to 0.941                0.773                 0.610 to 0.713
 ====== ============================= ===================== =============================
 
 Balance the chip's tree so that the clock reaches the neighbors' registers
 at the same time as the reference register, that is one mean insertion
 delay after it reaches ``clk_core``. The port budgets then hold as written.
-Note that the spread of ``r31`` (0.468 ns at slow) is over the block's
+Note that the spread of ``r32`` (0.556 ns at slow) is over the block's
 own skew limit of 0.30 ns. The registers at the stream ports lie within
 sign-off's 0.5 ns port skew limit of the mean, but the chip should allow
 for that much at the block's edge.
@@ -277,9 +277,9 @@ x = 1449.26 um that runs only from y = 1140.9 um up. The LEF gives every
 strap. Connect them from TopMetal2 through TopVia2. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are tied to VDD and ``VSS!`` to VSS inside the block.
 
-The block used 0.07% (0.79 mV) of static drop on VSS and 0.055% (0.66 mV)
-on VDD at sign-off of ``r31``, with every TopMetal1 strap taken as a
-source, at the workload's activity (79.86 mW).
+The block used 0.064% (0.77 mV) of static drop on VSS and on VDD at
+sign-off of ``r32``, with every TopMetal1 strap taken as a source, at the
+workload's activity (80.36 mW).
 The limit of 3% per rail covers the chip and the block together, so the
 chip's grid may use the rest, up to about 2.93%, down to the straps.
 
@@ -310,8 +310,10 @@ What was not checked
 - The hand-off check reads the GDS for its top cell, its box and
   TopMetal2 only. DRC and LVS of the block are in the sign-off run, not in
   the hand-off check, and no chip-level DRC across the block's edge has
-  been run.
+  been run. Sign-off's DRC takes the kit's SRAMs as black boxes; the
+  block's own macro-edge DRC runs the kit's main and extra rules on bands
+  15 um either side of every SRAM edge and finds no marker of the layout.
 - Antenna ratios of nets that cross the block's edge are unknown, because
   the abstract carries no antenna values.
-- The clock tree of run ``r31`` is over the block's own skew and
+- The clock tree of run ``r32`` is over the block's own skew and
   insertion budgets (``signoff/pending``). Neither is at a port.

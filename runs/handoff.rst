@@ -304,6 +304,42 @@ hold and the earliest outputs. On a model written with the previous arcs
 failed at both corners, with ``s_axis_tready`` early 345.6 ps over flat
 timing at slow and 191.6 ps at fast, and 73 figures over tolerance at slow.
 
+Views of r32
+------------
+
+``make signoff-checks`` (called by ``make signoff``) ran ``make handoff
+HANDOFF_SPEF_DIR=build/signoff/full/parasitics`` and ``make
+handoff-check`` on the final database of run r32, each corner's SPEF
+being the sign-off run's extraction of that corner. All 14 checks
+passed, with 210 figures judged at each corner, and every model figure
+lies within 1.1 ps of flat timing. The routed netlist links 69,826
+instances. The reference register of the port delays is
+``u_refgen/cos_magnitude[6]$_DFF_P_/CLK``.
+
+.. code-block:: text
+
+   corner ports                        figure  model ns   flat ns  widest ps  port
+   slow   s_axis_tdata, tvalid, tlast  setup     -0.177    -0.177       -0.1  s_axis_tdata[9]
+   slow   s_axis_tdata, tvalid, tlast  hold       0.930     0.930        0.1  s_axis_tdata[16]
+   slow   m_axis_tready                setup      1.489     1.489        0.0  m_axis_tready
+   slow   m_axis_tready                hold       0.780     0.780        0.0  m_axis_tready
+   slow   s_axis_tready                late       3.877     3.877       -0.2  s_axis_tready
+   slow   s_axis_tready                early      3.205     3.205       -0.1  s_axis_tready
+   slow   m_axis_tdata, tvalid, tlast  late       3.413     3.414       -1.0  m_axis_tdata[24]
+   slow   m_axis_tdata, tvalid, tlast  early      2.157     2.157       -0.1  m_axis_tdata[57]
+   slow   rst_n to the outputs         late       1.502     1.502       -0.9  m_axis_tvalid
+   slow   rst_n to the outputs         early      0.930     0.930       -0.1  m_axis_tvalid
+   fast   s_axis_tdata, tvalid, tlast  setup     -0.186    -0.186        0.0  s_axis_tdata[31]
+   fast   s_axis_tdata, tvalid, tlast  hold       0.437     0.437       -0.1  s_axis_tdata[30]
+   fast   m_axis_tready                setup      0.448     0.448        0.0  m_axis_tready
+   fast   m_axis_tready                hold       0.432     0.432        0.0  m_axis_tready
+   fast   s_axis_tready                late       1.494     1.494       -0.2  s_axis_tready
+   fast   s_axis_tready                early      1.251     1.251       -0.1  s_axis_tready
+   fast   m_axis_tdata, tvalid, tlast  late       1.384     1.385       -1.1  m_axis_tdata[24]
+   fast   m_axis_tdata, tvalid, tlast  early      0.907     0.908       -0.1  m_axis_tdata[20]
+   fast   rst_n to the outputs         late       0.576     0.577       -0.6  m_axis_tvalid
+   fast   rst_n to the outputs         early      0.360     0.360       -0.1  m_axis_tlast
+
 Views of r31
 ------------
 

@@ -62,3 +62,4 @@ r30t6,2026-12-28,5932237 (r29's placed database; clock tree and global routing o
 r30,2026-12-28,5932237 (clean checkout; make signoff),sign-off of the mended clock tree (SIGNOFF PASS; skew 0.469/0.274 ns and insertion 2.026 ns; SRAM leads 0.207 and 0.106 ns; third ECO round rejected on a moved port reference),0.009,0.000,0.075,0,0,2823961
 r30t7,2026-12-29,6505ae2 (r30's second-round database; ECO round 3 only),third ECO round with the constraints read after the extraction (kept; four capture-clock buffers),0.069,0.0,0.075,0,not run,2823961
 r31,2026-12-29,6505ae2 (clean checkout; make signoff),sign-off of the mended clock tree and ECO (SIGNOFF PASS; skew 0.468/0.273 ns and insertion 2.026 ns; SRAM leads 0.209 and 0.107 ns; third ECO round kept with three capture-clock buffers),0.060,0.000,0.073,0,0,2823961
+r32,2026-12-29,4b2a902 (clean checkout; make signoff),sign-off with each island's banks one row apart (SIGNOFF PASS; macro-edge DRC of commit 6f40812 passes on its GDS; skew 0.556/0.299 ns and insertion 2.027 ns; SRAM leads 0.102 and 0.060 ns; third ECO round kept with two capture-clock buffers),0.080,0.000,0.077,0,0,2823961
